@@ -1,0 +1,538 @@
+=================================================
+Doppler-division MIMO demodulator: specification
+=================================================
+
+1. The design
+=============
+
+The demodulator serves a 77 GHz radar with four transmitters and eight
+receivers. The transmitters share one Doppler band and are told apart by
+small per-chirp phase codes. For every range cell and every receiver, the
+block fits the channel of each transmitter under each of 64 Doppler
+hypotheses by least squares. It then selects the hypothesis with the most
+energy summed over all receivers and sends its 32 channels as one record. A
+phase-center accumulator correlates each transmitter with a reference
+transmitter over strong cells, so that firmware can recompute the fit factors
+between frames.
+
+The block is built as eight identical receive partitions (level ``ddm_rx``,
+instances ``u_rx0`` to ``u_rx7``, partition K serving receiver K) under a
+shared top (level ``ddm_top``). The ports are specified in the interface
+document, *Doppler-division MIMO demodulator ports*.
+
+The main sizes are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core clock
+     - 1.1 GHz (909 ps)
+   * - Ring clock
+     - 100 MHz, asynchronous to the core clock
+   * - MAC lanes per partition (LANES)
+     - 2 (legal values 1, 2 and 4)
+   * - Cycles per range cell
+     - 16,384 / LANES, with no gap between cells
+   * - Memories per partition
+     - 2 staging (128 x 64), 4 factor (64 x 28), 2 result (256 x 64)
+   * - Memories in all
+     - 64
+
+2. Arithmetic
+=============
+
+2.1 Formats
+-----------
+
+All values are two's complement unless stated. A complex value is stored with
+I in the low half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Symbol
+     - Format
+   * - Sample of receiver r, chirp n
+     - x[n]
+     - 16-bit I and Q
+   * - Twiddle of angle index k
+     - w[k]
+     - 16-bit I and Q, scaled by 2^14
+   * - Rotated sample
+     - y[n]
+     - 17-bit I and Q
+   * - Factor of transmitter t, chirp n
+     - P[t][n]
+     - 12-bit I and Q
+   * - Lane accumulator
+     - a[h][t]
+     - 36-bit I and Q
+   * - Channel
+     - c[h][t]
+     - 24-bit I and Q
+   * - Partition energy
+     - e[h]
+     - 48-bit unsigned
+   * - Summed energy
+     - E[h]
+     - 51-bit unsigned
+   * - Phase-center total
+     - S[t]
+     - 62-bit I and Q
+
+2.2 Rotation
+------------
+
+The twiddle table holds w[k] = round(16384 cos(2 pi k / 64)) - j round(16384
+sin(2 pi k / 64)) for k from 0 to 63, with round-half-away-from-zero. For
+hypothesis h the rotator multiplies x[n] by w[(h n) mod 64]:
+
+.. code-block:: text
+
+   yI = (xI wI - xQ wQ + 2^13) >>> 14
+   yQ = (xI wQ + xQ wI + 2^13) >>> 14
+
+where ``>>>`` is an arithmetic shift. A full-scale sample at 45 degrees gives
+a magnitude of 46,340, which fits in 17 bits, so no saturation is needed.
+
+2.3 Fit
+-------
+
+For each hypothesis h and transmitter t, a lane accumulates over the 64
+chirps:
+
+.. code-block:: text
+
+   aI[h][t] = sum over n of (yI PI - yQ PQ)
+   aQ[h][t] = sum over n of (yI PQ + yQ PI)
+
+The largest sum is 64 x 2 x 46,340 x 2,048, below 2^34, so 36 bits cannot
+overflow. The channel is rounded and saturated:
+
+.. code-block:: text
+
+   c = saturate24((a + 2^9) >>> 10)
+
+where ``saturate24`` limits to the range -2^23 to 2^23 - 1.
+
+2.4 Energy and decision
+-----------------------
+
+Each partition reports for every hypothesis
+
+.. code-block:: text
+
+   e[h] = (sum over t of cI^2 + cQ^2) >> 2
+
+which is at most 2^47. The selector adds the eight partition energies into
+the 51-bit E[h] and keeps the running best. A hypothesis replaces the best
+only when its E is strictly greater, so ties go to the lower hypothesis and an
+all-zero cell selects hypothesis 0. ``rec_energy`` is E[bits 50 to 19] of the
+selected hypothesis.
+
+2.5 Phase-center accumulation
+-----------------------------
+
+For a cell with ``rec_energy`` at or above ``THRESHOLD``, with b the
+reference transmitter ``REF_TX``, every receiver r and transmitter t adds
+
+.. code-block:: text
+
+   SI[t] += cI[r][t] cI[r][b] + cQ[r][t] cQ[r][b]
+   SQ[t] += cQ[r][t] cI[r][b] - cI[r][t] cQ[r][b]
+
+A cell adds at most 8 x 2^47, and a frame holds at most 1,024 cells, so the
+62-bit totals cannot overflow within a frame. The 128 real products of a cell
+are computed one per cycle by a single 24 x 24 multiplier, 16 per record beat.
+
+3. Partition
+============
+
+3.1 Units
+---------
+
+A partition holds the following units. Each memory, clock gate and
+synchronizer sits behind a wrapper module.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Memories
+   * - ``ddm_stage``
+     - writes each sample at the bank, slot and chirp given by the top, two
+       chirps per word
+     - 2 x ``fakeram7_128x64``
+   * - ``ddm_rotator``
+     - rotates each sample by the twiddle of the current hypothesis
+     - none
+   * - ``ddm_mac_lane`` x LANES
+     - multiplies rotated samples by the factors and accumulates
+     - none
+   * - ``ddm_factor_store``
+     - one store per transmitter, written over the register bus
+     - 4 x ``fakeram7_64x28``
+   * - ``ddm_result``
+     - stores channel (h, t) at address 4h + t and reads the selected
+       hypothesis
+     - 2 x ``fakeram_256x64``
+   * - ``ddm_energy``
+     - sums the squares of the four channels of one hypothesis
+     - none
+   * - ``ddm_rx_ctrl``
+     - start queue, loop counters, decision registers, register bus
+     - none
+
+3.2 Memory layout
+-----------------
+
+A staging bank holds four cell slots. Chirps 2m and 2m + 1 of slot s share
+the word at address 32s + m, the even chirp in bits 31 to 0. The staging unit
+keeps the even sample in a register and writes the word with the odd one.
+Factor store t holds P[t][n] at address n in bits 23 to 0. Result bank b holds
+c[h][t] at address 4h + t in bits 47 to 0.
+
+3.3 Loop schedule
+-----------------
+
+The loop order is hypothesis outer, chirp inner. Lane j serves the
+transmitters t with t mod LANES = j, one per cycle, so each rotated sample is
+held for 4 / LANES cycles. The schedule for each legal value is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Transmitters of lane j
+     - Cycles per chirp
+     - Cycles per hypothesis
+     - Cycles per cell
+     - Staging reads per cycle
+   * - 1
+     - 0, 1, 2, 3
+     - 4
+     - 256
+     - 16,384
+     - 1 in 8
+   * - 2
+     - j, j + 2
+     - 2
+     - 128
+     - 8,192
+     - 1 in 4
+   * - 4
+     - j
+     - 1
+     - 64
+     - 4,096
+     - 1 in 2
+
+Each factor store is read once per use. At the end of a hypothesis the lanes
+round their sums, and the four channels reach ``ddm_result`` and
+``ddm_energy`` together, from a holding register that is written over four
+cycles. The partition keeps one running cell and one queued start. The queued
+cell reads its first word in the cycle after the last read of the running
+cell, so the throughput is exactly 16,384 / LANES cycles per cell.
+
+3.4 Pipeline
+------------
+
+Every memory output and every partition port is registered. The pipeline
+from a staging read to a channel is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Register
+   * - 1
+     - staging and factor addresses
+   * - 2
+     - memory output (macro)
+   * - 3
+     - memory data register
+   * - 4 to 6
+     - rotator multiply, sum and round
+   * - 7 to 9
+     - lane multiply, sum and accumulate
+   * - 10
+     - channel round and saturate
+
+The factor read is issued so that its data meets the rotated sample in
+stage 7. Energy takes two further stages after the four channels are held.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top holds the following units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Job
+   * - ``ddm_cube_port``
+     - north strip
+     - registered skid buffer on the cube stream, cell framing, stream
+       error counts
+   * - ``ddm_cube_fanout``
+     - spine
+     - second register stage, 32 bits to each partition with bank, slot and
+       chirp
+   * - ``ddm_sequencer``
+     - spine
+     - staging and result bank state, cell starts, range index of each
+       cell in flight, frame-end markers
+   * - ``ddm_selector``
+     - spine centre
+     - eight-way energy sum, running best, decision broadcast
+   * - ``ddm_framer``
+     - spine centre
+     - reads the selected channels of each partition and builds eight beats
+   * - ``ddm_rec_port``
+     - south strip
+     - registered skid buffer on the record stream
+   * - ``ddm_phase_acc``
+     - spine
+     - phase-center accumulation with one time-shared multiplier
+   * - ``ddm_regs``
+     - spine, west
+     - core-side registers and the register bus to the partitions
+   * - ``ddm_ring_node``
+     - spine, west end
+     - ring packet node on ``clk_ring`` and the handshake crossing to
+       ``ddm_regs``
+
+4.2 Staging and result state
+----------------------------
+
+The sequencer owns all staging and result state. It sends every beat with its
+bank, slot and chirp, and starts each cell in all eight partitions in the same
+cycle. It keeps, in order, a queue of the cells and frame-end markers that are
+complete and not yet started. The rules are the following.
+
+* Beats go to the open bank, in slot order. A dropped short cell leaves its
+  slot free for the next cell.
+* A bank closes when its fourth cell is complete. It also closes at a cell
+  boundary, with no cell in progress in it, when it holds at least one
+  complete cell and no start is waiting in the partitions.
+* A closed bank is read-only and holds whole cells only. It opens again,
+  empty, when the last of its cells has finished computing.
+* A cell starts only while ``CTRL.run`` is set, when fewer than two cells are
+  held in the partitions, and when the result bank that it will write has
+  been read out. Result banks are used in turn.
+* A frame-end marker at the head of the queue is passed to the selector's
+  queue in cell order without a start. If ``CTRL.stop`` is set, passing the
+  marker or starting the ``LAST_RANGE`` cell clears ``CTRL.run``.
+
+4.3 Decision loop
+-----------------
+
+The decision loop is budgeted as follows, counting from the last energy
+report registered at the partition output (cycle 0). It takes 6 of the 8
+allowed cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+   * - 1
+     - spine input of the eight energies
+   * - 2
+     - carry-save tree, eight terms to two
+   * - 3
+     - 51-bit sum
+   * - 4
+     - running best, which is the decision after hypothesis 63
+   * - 5
+     - broadcast register near each partition row
+   * - 6
+     - ``sel_hyp`` registered inside every partition
+
+4.4 Readout
+-----------
+
+The framer holds the decision of each result bank (hypothesis, energy and
+range index, or a frame-end marker). For each record it reads partitions 0
+to 7 in turn. It reads the next partition only when the record port can take
+the beat and the phase-center accumulator has finished the products of the
+previous beat. When beat 7 has been taken, the result bank is free. The
+accumulator closes the frame after the last beat of the ``LAST_RANGE`` record
+or when a marker reaches it.
+
+5. Clocks, resets and modes
+===========================
+
+5.1 Clocks and modes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+   * - ``clk_core``
+     - 909 ps
+     - 10 ns
+   * - ``clk_ring``
+     - 10 ns
+     - 10 ns
+
+Mode ``func`` holds ``scan_en`` at 0 and mode ``shift`` at 1. In ``shift``
+every flip-flop takes its scan input, and the clock gates are held open by
+their test enable.
+
+5.2 Resets
+----------
+
+Every flip-flop has a synchronous reset or none. Each top reset enters a
+two-stage synchronizer in its own domain, and the core reset reaches the
+partitions through two further register stages as ``rst_n``. Each reset is
+also synchronized into the other domain, where it clears only that side of
+the ring crossing. The clocks must run during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_core_n`` alone
+     - The engine stops, all staged cells, results and records in progress
+       are dropped, every register returns to its reset value, and every
+       ring access is answered with the reset status. ``cube_ready`` and
+       ``rec_valid`` are low from the second ``clk_core`` edge after the
+       assertion until the reset ends. The factor memories keep their
+       contents. The ring node goes on forwarding.
+   * - ``rst_ring_n`` alone
+     - Ring bytes inside the node are lost and ``ring_out_valid`` is low.
+       Core state is kept, and a core access in progress completes.
+   * - both
+     - the union of the above
+
+5.3 Minimum reset lengths
+-------------------------
+
+The minimum lengths are derived from the synchronizers, the reset tree and
+the crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Needs
+     - Minimum
+   * - ``rst_core_n``
+     - 2 synchronizer stages, 2 tree stages, 1 cycle in every flip-flop,
+       and 3 ring cycles for the ring side to see it
+     - 64 ``clk_core`` cycles, at least 4 ``clk_ring`` cycles
+   * - ``rst_ring_n``
+     - 2 synchronizer stages, 1 cycle in every flip-flop, and 3 core cycles
+       for the core side to see it
+     - 4 ``clk_ring`` cycles
+
+The first access after a reset may come in the first cycle after the reset
+ends. A ring request is answered normally once the core side has seen the end
+of its reset, and with the reset status before.
+
+6. Floorplan
+============
+
+6.1 Partition
+-------------
+
+The partition is near-square at 54% starting utilization. Data flows from
+west to east. The staging and factor memories stand in one column on the west
+side with their pins facing east, and the result memories on the east side
+with their pins facing west. The west column stacks 2 x 21.6 + 4 x 6.0 =
+67.2 um of macros, so halos in the stacking direction are at most 3.5 um.
+Each macro has a 4 um channel in front of its pins for hold buffers. Sample
+pins are at the west end of the spine-facing edge, energy and readout pins at
+the east end, and the clock and register bus at the centre. Partitions route
+signals on M1 to M6 and carry their own grid up to M6.
+
+6.2 Top
+-------
+
+The top is about 2:1. The partitions stand in two rows of four along a
+horizontal spine. The north row is mirrored about the x axis, so that every
+partition's pin edge faces the spine, and partition K sits in column K mod 4.
+The first estimate is 500 x 250 um, with partitions of 115 x 105 um, 10 um
+channels between columns, 5 um at the east and west edges, a 30 um spine
+and 5 um north and south strips. The top routes signals on M1 to M7, and its
+grid uses M8 and M9 over everything, with M7 straps at most 20 um apart
+landing on the partition grid.
+
+6.3 IR-drop budget
+------------------
+
+The 3% static drop budget is split as 1% inside a partition and 2% at the
+top. The partition's run is fed only at the landing points of the top's M7
+straps. The top's run is fed on its M9 straps at a bump pitch of 50 um for
+each rail. The memories count 3.0 mW per 256 x 64, 2.0 mW per 128 x 64 and
+1.0 mW per 64 x 28.
+
+7. Clocking, scan and cells
+===========================
+
+``clk_core`` enters at the north centre. The top's tree runs along the spine
+to each partition's clock pin at the centre of its spine edge, balanced
+against the partition's own insertion delay. Clock gates with their test
+enable on ``scan_en`` cover the datapath registers of the lanes, rotator,
+energy unit and accumulator. Each gate's enable includes its domain's reset,
+so that a synchronous reset takes effect behind a closed gate. Valid and
+control flip-flops stay on ungated clocks.
+
+Scan is full. Every flip-flop is replaced by its scan twin and stitched in
+chains ordered by placement. Chains never mix clock domains, and none is
+longer than 2,000 flip-flops. Each partition has four chains.
+
+LVT is the main flavour and gives the flip-flops and clock buffers. SLVT is
+used only where setup needs it, at most 35% of the cells of each level.
+
+8. Budgets and margins
+======================
+
+8.1 Port budgets
+----------------
+
+The cube stream leaves 909 - 590 - 27 = 292 ps inside the top for each of
+pin-to-flop and flop-to-pin. The record leaves 909 - 410 - 27 = 472 ps. The
+partition ports are budgeted at 50% of the period on each side, because each
+is registered at both ends and crosses at most one spine width.
+
+8.2 Stage margins
+-----------------
+
+Setup is repaired with a margin that covers the estimation error of each
+stage, and hold with a margin that covers the difference between the flat
+hierarchy and the partition alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+   * - placement
+     - 45 ps
+     - --
+   * - clock tree
+     - 30 ps
+     - 15 ps
+   * - global route
+     - 20 ps
+     - 10 ps
+   * - detailed route
+     - 0 ps
+     - 6 ps
