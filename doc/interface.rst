@@ -237,7 +237,11 @@ the previous accepted beat. The rules below apply in order.
      - dropped until the range index changes, then framing starts
 
 Because the source is not reset with the core, the first cell after a core
-reset is never computed, even when the reset ended between cells. Consecutive
+reset is never computed, even when the reset ended between cells. This
+includes the reset at power-up, so a source starts with one lead-in cell.
+Beats dropped this way are counted neither as short cells nor as extra
+beats, and never give a frame-end marker. A cell that is still unfinished
+when the stream stops waits in its slot and is not counted. Consecutive
 cells must carry different range indices, so ``LAST_RANGE`` is at least 1.
 
 3.3 Back-pressure
@@ -344,8 +348,9 @@ The ring carries packets of exactly eight consecutive bytes with
      - status
 
 The opcodes are 0x1 (read) and 0x2 (write). The responses are 0x9 and 0xA.
-The node identifier of this block is 0x1. The status codes are given in the
-following table.
+The node identifier of this block is 0x1. A request that is refused echoes
+its data bytes, as a write does. When several codes apply, reset wins, then
+error, then busy. The status codes are given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +366,8 @@ following table.
      - factor access while ``STATUS.idle`` is low, nothing done
    * - 0x02
      - error
-     - unknown address or opcode, or a read of the broadcast factor page, nothing done
+     - unknown address, a write to a read-only register, or a read of the
+       broadcast factor page, nothing done
    * - 0x03
      - reset
      - the core domain was in reset, nothing done
@@ -474,6 +480,10 @@ register resets with a core reset.
      - WO
      - none
      - as above; a read answers error
+
+Unused register bits read as 0, and written bits outside a field are
+ignored, including bits 31 to 24 of a factor. ``THRESHOLD`` is compared
+unsigned. ``FRAME_COUNT`` wraps at 32 bits.
 
 ``STATUS.idle`` is high when ``CTRL.run`` is low, no cell is computing or
 queued in any partition and no record is waiting or being sent. ``CTRL.run``

@@ -109,14 +109,17 @@ chirps:
    aI[h][t] = sum over n of (yI PI - yQ PQ)
    aQ[h][t] = sum over n of (yI PQ + yQ PI)
 
-The largest sum is 64 x 2 x 46,340 x 2,048, below 2^34, so 36 bits cannot
-overflow. The channel is rounded and saturated:
+Each chirp adds at most 2^27 in magnitude (17-bit by 12-bit, two products),
+so the sum lies within plus and minus 2^33 and 36 bits cannot overflow. The
+channel is rounded and saturated:
 
 .. code-block:: text
 
    c = saturate24((a + 2^9) >>> 10)
 
-where ``saturate24`` limits to the range -2^23 to 2^23 - 1.
+where ``saturate24`` limits to the range -2^23 to 2^23 - 1. Only the upper
+limit can be reached, by a sum of exactly 2^33 (samples of -32768 - j32768
+with factors of -2048 - j2048 at hypothesis 0).
 
 2.4 Energy and decision
 -----------------------
