@@ -312,8 +312,10 @@ marker keeps its place among the cells, produces no record and needs no
 staging slot or result bank. At a frame end the phase-center totals are
 copied to the result registers, ``FRAME_COUNT`` is incremented and the
 totals are cleared, whether or not the last cell was accumulated. If
-``CTRL.stop`` is set, the frame end also clears ``CTRL.run``, so that no cell
-after it is started (section 6.3).
+``CTRL.stop`` is set, ``CTRL.run`` is cleared and ``STATUS.stopped`` set when
+the sequencer starts the ``LAST_RANGE`` cell or passes its marker, so that no
+cell after it is started (section 6.3). A marker passes only while
+``CTRL.run`` is set.
 
 5. Register ring
 ================
@@ -388,13 +390,25 @@ the node ignores its input until it sees valid low, so a packet cut by a reset
 anywhere on the ring is dropped whole. A reset of the ring domain loses the
 bytes inside the node. ``ring_out_valid`` is low during a ring reset.
 
+A request is handed to the core domain through a synchronized four-phase
+handshake. A ring reset whose assertion reaches the node by cycle 10 of a
+request (the header is cycle 0) drops the request whole. From cycle 11 the
+core domain has taken it, and the access completes even if the ring is reset,
+but its response is lost. After a ring reset ends, the node is still in reset
+for two ring edges and then waits for valid low, so a packet that starts in
+the first two cycles after ``rst_ring_n`` rises is dropped whole. After a
+core reset ends, requests are answered with the reset status until the ring
+side has seen the core domain leave reset, which takes at most 12 ring
+cycles.
+
 D is sized for the worst back-to-back case, a write followed after one idle
 cycle by a read. The write is decoded at cycle 8 of its packet and its core
 access starts at cycle 9. The read is decoded at cycle 17 and starts once the
 write is done. Its data must be ready when byte 3 of its response leaves, at
 cycle 12 + D. With a crossing and register access of at most W = 6 ring
 cycles, this gives D = W + 6 = 12. D = 16 leaves four cycles of margin,
-which covers a broadcast factor write.
+which covers a broadcast factor write. The result of a request is ready at
+most 5 ring cycles after it is decoded.
 
 5.3 Register map
 ----------------
@@ -486,7 +500,9 @@ ignored, including bits 31 to 24 of a factor. ``THRESHOLD`` is compared
 unsigned. ``FRAME_COUNT`` wraps at 32 bits.
 
 ``STATUS.idle`` is high when ``CTRL.run`` is low, no cell is computing or
-queued in any partition and no record is waiting or being sent. ``CTRL.run``
+queued in any partition, no record is waiting or being sent and the
+phase-center accumulator has finished, so the totals are copied before idle
+rises. A refusal by a partition is reported as busy. ``CTRL.run``
 starts the engine. ``STATUS.stopped`` is set when a frame-end stop clears
 ``CTRL.run`` and is cleared when firmware sets ``CTRL.run``. Writes to RO
 registers answer error. The factor memories are not reset.
@@ -535,7 +551,9 @@ started only while ``run`` is set.
    * - Case
      - Outcome
    * - stream stops in mid-cell
-     - the cell waits in its slot, any number of cycles, until its beats arrive
+     - the cell waits in its slot, any number of cycles, until its beats
+       arrive, and the complete cells of its bank wait with it, because a
+       bank with an unfinished cell does not close
    * - stream stops in mid-bank with the engine idle
      - the bank closes at the cell boundary and its complete cells are computed
    * - range index changes inside a cell

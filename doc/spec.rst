@@ -333,6 +333,14 @@ complete and not yet started. The rules are the following.
 * A cell starts only while ``CTRL.run`` is set, when fewer than two cells are
   held in the partitions, and when the result bank that it will write has
   been read out. Result banks are used in turn.
+* The queue holds 16 cells and markers. When it is full, the cube port
+  holds back a beat that would add an entry.
+* A part-filled bank closes only while ``CTRL.run`` is set, with no cell in
+  progress in it, fewer than two cells held in the partitions and no
+  unstarted cell waiting in the other bank.
+* A result bank is freed when beat 7 of its record enters the record port.
+* The spine leaves reset two cycles before the partitions, and the cube port
+  and factor accesses wait for the partitions.
 * A frame-end marker at the head of the queue is passed to the selector's
   queue in cell order without a start. If ``CTRL.stop`` is set, passing the
   marker or starting the ``LAST_RANGE`` cell clears ``CTRL.run``.
@@ -418,8 +426,9 @@ the ring crossing. The clocks must run during a reset.
        assertion until the reset ends. The factor memories keep their
        contents. The ring node goes on forwarding.
    * - ``rst_ring_n`` alone
-     - Ring bytes inside the node are lost and ``ring_out_valid`` is low.
-       Core state is kept, and a core access in progress completes.
+     - Ring bytes inside the node are lost and ``ring_out_valid`` is low
+       from the second ``clk_ring`` edge after the assertion. Core state is
+       kept, and a core access that the core domain has taken completes.
    * - both
      - the union of the above
 

@@ -1916,6 +1916,8 @@ module ddm_top_tb;
   // Ring reset in each cycle of a write's crossing to the core and back
   task automatic ring_reset_crossing();
     logic [31:0] data;
+    logic [7:0]  status;
+    logic [23:0] before;
     for (int offset = 8; offset <= 22; offset++) begin
       int          request;
       logic [31:0] value;
@@ -1927,16 +1929,23 @@ module ddm_top_tb;
       repeat (offset - 7) @(posedge clk_ring);
       ring_reset_pulse();
       read_threshold(data);
-      if (data != value)
+      if (offset <= 10 && data != value && data != shadow_threshold)
+        fail($sformatf("THRESHOLD write cut by a ring reset %0d cycles after its header: %h, expected %h or %h",
+                       offset, data, shadow_threshold, value));
+      if (offset >= 11 && data != value)
         fail($sformatf("THRESHOLD write cut by a ring reset %0d cycles after its header: %h, expected %h", offset,
                        data, value));
       shadow_threshold = data;
     end
 
+    // A write cut up to cycle 10 is dropped whole or done whole, in every
+    // partition alike; from cycle 11 it must be done
+    access(OP_READ, factor_address(0, 3, 63), 32'h0, status, data);
+    before = data[23:0];
     for (int offset = 8; offset <= 22; offset += 2) begin
       int          request;
       logic [23:0] value;
-      logic [7:0]  status;
+      int          whole;
       value = 24'h0E0000 + 24'(offset);
       request = ring_send(RING_NODE_ID, OP_WRITE, ADDR_BROADCAST + 16'h0FF, {8'h00, value}, 1);
       mark_request  = request;
@@ -1944,16 +1953,23 @@ module ddm_top_tb;
       wait_mark();
       repeat (offset - 7) @(posedge clk_ring);
       ring_reset_pulse();
+      whole = 0;
       for (int p = 0; p < RX; p++) begin
         for (int attempt = 0; attempt < 4; attempt++) begin
           access(OP_READ, factor_address(p, 3, 63), 32'h0, status, data);
           if (status != STATUS_LOST)
             break;
         end
-        if (status != STATUS_OK || data != {8'h00, value})
+        if (status != STATUS_OK || (data != {8'h00, value} && (offset >= 11 || data != {8'h00, before})))
           fail($sformatf("broadcast write cut by a ring reset %0d cycles after its header: partition %0d reads %h (%s)",
                          offset, p, data, status_name(status)));
+        if (data == {8'h00, value})
+          whole++;
       end
+      if (whole != 0 && whole != RX)
+        fail($sformatf("broadcast write cut by a ring reset %0d cycles after its header reached %0d of %0d partitions",
+                       offset, whole, RX));
+      before = (whole == RX) ? value : before;
     end
     check_shadows("after ring resets in crossings");
   endtask
