@@ -1917,7 +1917,7 @@ module ddm_top_tb;
   task automatic ring_reset_crossing();
     logic [31:0] data;
     logic [7:0]  status;
-    logic [23:0] before;
+    logic [23:0] earlier [RX];
     for (int offset = 8; offset <= 22; offset++) begin
       int          request;
       logic [31:0] value;
@@ -1940,8 +1940,10 @@ module ddm_top_tb;
 
     // A write cut up to cycle 10 is dropped whole or done whole, in every
     // partition alike; from cycle 11 it must be done
-    access(OP_READ, factor_address(0, 3, 63), 32'h0, status, data);
-    before = data[23:0];
+    for (int p = 0; p < RX; p++) begin
+      access(OP_READ, factor_address(p, 3, 63), 32'h0, status, data);
+      earlier[p] = data[23:0];
+    end
     for (int offset = 8; offset <= 22; offset += 2) begin
       int          request;
       logic [23:0] value;
@@ -1960,7 +1962,7 @@ module ddm_top_tb;
           if (status != STATUS_LOST)
             break;
         end
-        if (status != STATUS_OK || (data != {8'h00, value} && (offset >= 11 || data != {8'h00, before})))
+        if (status != STATUS_OK || (data != {8'h00, value} && (offset >= 11 || data != {8'h00, earlier[p]})))
           fail($sformatf("broadcast write cut by a ring reset %0d cycles after its header: partition %0d reads %h (%s)",
                          offset, p, data, status_name(status)));
         if (data == {8'h00, value})
@@ -1969,7 +1971,8 @@ module ddm_top_tb;
       if (whole != 0 && whole != RX)
         fail($sformatf("broadcast write cut by a ring reset %0d cycles after its header reached %0d of %0d partitions",
                        offset, whole, RX));
-      before = (whole == RX) ? value : before;
+      if (whole == RX)
+        earlier = '{default: value};
     end
     check_shadows("after ring resets in crossings");
   endtask
