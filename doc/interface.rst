@@ -298,7 +298,8 @@ is held per result bank. While two records wait, no further cell is started.
 
 A core reset discards any record in progress, and ``rec_valid`` is low from
 the second rising edge of ``clk_core`` after ``rst_core_n`` falls until the
-next record after the reset. A sink must treat a beat with ``rec_first`` high
+next record after the reset. ``rec_first`` and ``rec_last`` are low from the
+third edge until the first beat of that record. A sink must treat a beat with ``rec_first`` high
 as the start of a new record and discard any unfinished one. A sink that
 counts eight beats from ``rec_first`` receives every record after a reset
 whole.
