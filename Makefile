@@ -1,0 +1,239 @@
+# ---------------------------------------------------------------------------
+# Makefile
+# Build targets of the demodulator
+# ---------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD       := build
+TECH        := $(BUILD)/tech
+RX          := $(BUILD)/ddm_rx
+TOP         := $(BUILD)/ddm_top
+
+# Tool runs are pinned to their own cores and thread count
+THREADS     ?= 8
+CPUS        ?= 0-7
+PIN         := taskset -c $(CPUS)
+
+.PHONY: all FORCE
+all: rx-place top-place
+
+# ---------------------------------------------------------------------------
+# Stage signatures
+# ---------------------------------------------------------------------------
+
+# A stage reruns only when the content of its inputs changes: its signature
+# file holds their hashes and is rewritten only when one of them differs
+define signature
+	@mkdir -p $(dir $@)
+	@sha1sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Technology settings
+# ---------------------------------------------------------------------------
+
+TECH_FILES  := $(TECH)/settings.tcl $(TECH)/rc.tcl $(TECH)/settings.mk
+
+# The script rewrites a file only when its content changes
+$(TECH_FILES) &: flow/tech/make_tech.py FORCE
+	python3 flow/tech/make_tech.py --platform $(FLOW_HOME)/platforms/asap7 --out $(TECH)
+
+.PHONY: tech
+tech: $(TECH_FILES)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+# ---------------------------------------------------------------------------
+
+RTL         := $(sort $(wildcard rtl/*.sv))
+
+# ORFS synthesis of one level: $(1) level, $(2) build folder
+define synthesize
+	rm -rf $(2)/results $(2)/logs/synth $(2)/reports/synth $(2)/objects
+	$(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	  WORK_HOME=$(CURDIR)/$(2) \
+	  RESULTS_DIR=$(CURDIR)/$(2)/results \
+	  LOG_DIR=$(CURDIR)/$(2)/logs/synth \
+	  REPORTS_DIR=$(CURDIR)/$(2)/reports/synth \
+	  OBJECTS_DIR=$(CURDIR)/$(2)/objects \
+	  NUM_CORES=$(THREADS) \
+	  ASAP7_USE_VT="$$(sed -n 's/^TECH_USE_VT *= *//p' $(TECH)/settings.mk)" \
+	  DONT_USE_CELLS="$$(sed -n 's/^TECH_DONT_USE *= *//p' $(TECH)/settings.mk)" \
+	  do-yosys-canonicalize do-yosys
+	cp $(2)/results/1_2_yosys.v $(2)/results/1_synth.v
+endef
+
+$(RX)/synth.sig: $(RTL) flow/ddm_rx/config.mk $(TECH)/settings.mk FORCE
+	$(signature)
+
+$(RX)/results/1_synth.v: $(RX)/synth.sig
+	$(call synthesize,ddm_rx,$(RX))
+
+$(TOP)/synth.sig: $(RTL) flow/ddm_top/config.mk flow/ddm_top/canonicalize.tcl $(TECH)/settings.mk FORCE
+	$(signature)
+
+$(TOP)/results/1_synth.v: $(TOP)/synth.sig
+	$(call synthesize,ddm_top,$(TOP))
+
+.PHONY: rx-synth top-synth
+rx-synth: $(RX)/results/1_synth.v
+top-synth: $(TOP)/results/1_synth.v
+
+# ---------------------------------------------------------------------------
+# OpenROAD stages
+# ---------------------------------------------------------------------------
+
+COMMON      := flow/scripts/common.tcl $(TECH)/settings.tcl $(TECH)/rc.tcl
+RX_SDC      := flow/sdc/ddm_rx_func.sdc flow/sdc/ddm_rx_shift.sdc
+TOP_SDC     := flow/sdc/ddm_top_func.sdc flow/sdc/ddm_top_shift.sdc
+
+# One script in its own session: $(1) level, $(2) script, $(3) log name,
+# $(4) further settings. The log's end is shown when the run fails.
+define openroad
+mkdir -p $(BUILD)/$(1)/logs && \
+	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(TECH) THREADS=$(THREADS) $(4) \
+	  $(PIN) openroad -exit -no_splash -log $(BUILD)/$(1)/logs/$(3).log flow/scripts/$(2) > /dev/null \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+# Stage chain of one level: $(1) level, $(2) floorplan script,
+# $(3) grid script, $(4) extra inputs of the floorplan, $(5) SDC files
+define stages
+$(BUILD)/$(1)/2_1_floorplan.sig: $(BUILD)/$(1)/results/1_synth.v $(COMMON) flow/scripts/$(2) $(4) $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/2_1_floorplan.odb: $(BUILD)/$(1)/2_1_floorplan.sig
+	$$(call openroad,$(1),$(2),2_1_floorplan)
+
+$(BUILD)/$(1)/2_2_floorplan_scan.sig: $(BUILD)/$(1)/2_1_floorplan.odb $(COMMON) flow/scripts/scan_replace.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/2_2_floorplan_scan.odb: $(BUILD)/$(1)/2_2_floorplan_scan.sig
+	$$(call openroad,$(1),scan_replace.tcl,2_2_floorplan_scan)
+
+$(BUILD)/$(1)/2_3_floorplan_tapcell.sig: $(BUILD)/$(1)/2_2_floorplan_scan.odb $(COMMON) flow/scripts/tapcell.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/2_3_floorplan_tapcell.odb: $(BUILD)/$(1)/2_3_floorplan_tapcell.sig
+	$$(call openroad,$(1),tapcell.tcl,2_3_floorplan_tapcell)
+
+$(BUILD)/$(1)/2_floorplan.sig: $(BUILD)/$(1)/2_3_floorplan_tapcell.odb $(COMMON) flow/scripts/$(3) $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/2_floorplan.sig
+	$$(call openroad,$(1),$(3),2_4_floorplan_pdn)
+
+$(BUILD)/$(1)/3_3_place_gp.sig: $(BUILD)/$(1)/2_floorplan.odb $(COMMON) flow/scripts/global_place.tcl flow/scripts/scan_stitch.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/3_3_place_gp.odb: $(BUILD)/$(1)/3_3_place_gp.sig
+	$$(call openroad,$(1),global_place.tcl,3_3_place_gp)
+
+$(BUILD)/$(1)/3_4_place_resized.sig: $(BUILD)/$(1)/3_3_place_gp.odb $(COMMON) flow/scripts/resize.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/3_4_place_resized.odb: $(BUILD)/$(1)/3_4_place_resized.sig
+	$$(call openroad,$(1),resize.tcl,3_4_place_resized)
+
+$(BUILD)/$(1)/3_place.sig: $(BUILD)/$(1)/3_4_place_resized.odb $(COMMON) flow/scripts/detail_place.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sig
+	$$(call openroad,$(1),detail_place.tcl,3_5_place_dp)
+
+# Placed timing in each mode at the slow corner
+$(BUILD)/$(1)/reports/3_place_%.rpt: $(BUILD)/$(1)/3_place.odb flow/scripts/report_place.tcl
+	$$(call openroad,$(1),report_place.tcl,3_place_$$*,MODE=$$*)
+endef
+
+$(eval $(call stages,ddm_rx,floorplan_rx.tcl,pdn_rx.tcl,,$(RX_SDC)))
+$(eval $(call stages,ddm_top,floorplan_top.tcl,pdn_top.tcl,$(RX)/abstract/ddm_rx.lef $(RX)/abstract/ddm_rx_slow.lib,$(TOP_SDC)))
+
+# ---------------------------------------------------------------------------
+# Partition views for the top
+# ---------------------------------------------------------------------------
+
+# One session a corner, so that each view keeps its own clock-to-output
+RX_VIEWS    := $(foreach corner,slow typical fast,$(RX)/abstract/ddm_rx_$(corner).lib) $(RX)/abstract/ddm_rx.lef
+
+$(RX)/abstract.sig: $(RX)/3_place.odb $(COMMON) flow/scripts/abstract.tcl $(RX_SDC) FORCE
+	$(signature)
+
+$(RX_VIEWS) &: $(RX)/abstract.sig
+	for corner in slow typical fast; do \
+	  $(call openroad,ddm_rx,abstract.tcl,abstract_$$corner,CORNER=$$corner) || exit 1; \
+	done
+
+.PHONY: rx-abstract
+rx-abstract: $(RX_VIEWS)
+
+# ---------------------------------------------------------------------------
+# Checks
+# ---------------------------------------------------------------------------
+
+# CI stops at global placement of the partition
+$(RX)/reports/check_3_3_place_gp_%.txt: $(RX)/3_3_place_gp.odb flow/scripts/check_stage.tcl $(RX_SDC)
+	$(call openroad,ddm_rx,check_stage.tcl,check_3_3_place_gp_$*,STAGE=3_3_place_gp MODE=$*)
+
+$(TOP)/reports/check_3_place_%.txt: $(TOP)/3_place.odb flow/scripts/check_stage.tcl $(TOP_SDC)
+	$(call openroad,ddm_top,check_stage.tcl,check_3_place_$*,STAGE=3_place MODE=$*)
+
+$(RX)/reports/check_3_place_%.txt: $(RX)/3_place.odb flow/scripts/check_stage.tcl $(RX_SDC)
+	$(call openroad,ddm_rx,check_stage.tcl,check_3_place_$*,STAGE=3_place MODE=$*)
+
+# ---------------------------------------------------------------------------
+# Level targets
+# ---------------------------------------------------------------------------
+
+.PHONY: rx-floorplan rx-gpl rx-place top-floorplan top-place
+
+rx-floorplan: $(RX)/2_floorplan.odb
+
+rx-gpl: $(RX)/reports/check_3_3_place_gp_func.txt $(RX)/reports/check_3_3_place_gp_shift.txt
+
+rx-place: $(RX)/3_place.odb $(RX)/reports/3_place_func.rpt $(RX)/reports/3_place_shift.rpt \
+          $(RX)/reports/check_3_place_func.txt $(RX)/reports/check_3_place_shift.txt
+	python3 scripts/check_floorplan.py --level ddm_rx --stage place
+
+top-floorplan: $(TOP)/2_floorplan.odb
+
+top-place: $(TOP)/3_place.odb $(TOP)/reports/3_place_func.rpt $(TOP)/reports/3_place_shift.rpt \
+           $(TOP)/reports/check_3_place_func.txt $(TOP)/reports/check_3_place_shift.txt
+	python3 scripts/check_floorplan.py --level ddm_top --stage place
+
+# ---------------------------------------------------------------------------
+# Pictures
+# ---------------------------------------------------------------------------
+
+# Drawn large enough for the viewer to show single cells, then reduced to
+# 48 colours to stay under 200 kB
+RENDER_WIDTH_ddm_rx  := 1400
+RENDER_WIDTH_ddm_top := 4800
+IMAGE_WIDTH_ddm_rx   := 700
+IMAGE_WIDTH_ddm_top  := 1000
+
+runs/%_place.png: $(BUILD)/%/3_place.odb flow/scripts/save_image.tcl
+	mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
+	LEVEL=$* BUILD_DIR=$(BUILD)/$* TECH_DIR=$(TECH) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  IMAGE=$(BUILD)/$*/reports/3_place.png IMAGE_WIDTH=$(RENDER_WIDTH_$*) \
+	  $(PIN) openroad -no_splash -gui -log $(BUILD)/$*/logs/image.log flow/scripts/save_image.tcl > /dev/null 2>&1
+	convert $(BUILD)/$*/reports/3_place.png -resize $(IMAGE_WIDTH_$*)x -colors 48 $@
+
+.PHONY: images
+images: runs/ddm_rx_place.png runs/ddm_top_place.png
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+
+.PHONY: ci
+ci:
+	scripts/ci.sh
+
+# ---------------------------------------------------------------------------
+# Cleaning
+# ---------------------------------------------------------------------------
+
+.PHONY: clean
+clean:
+	rm -rf $(TECH) $(RX) $(TOP)

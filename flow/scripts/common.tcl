@@ -1,0 +1,95 @@
+# ---------------------------------------------------------------------------
+# common.tcl
+# Settings and database loading shared by the stages
+# ---------------------------------------------------------------------------
+
+set project_dir [file normalize [file join [file dirname [info script]] .. ..]]
+set level       $::env(LEVEL)
+set build_dir   [file normalize $::env(BUILD_DIR)]
+set tech_dir    [file normalize $::env(TECH_DIR)]
+set report_dir  $build_dir/reports
+file mkdir $report_dir
+
+source $tech_dir/settings.tcl
+source $messages_tcl
+set_thread_count $::env(THREADS)
+
+# ---------------------------------------------------------------------------
+# Partition views used at the top
+# ---------------------------------------------------------------------------
+
+set partition_dir  [file normalize [file join $build_dir .. ddm_rx abstract]]
+set partition_lef  $partition_dir/ddm_rx.lef
+set partition_lib  $partition_dir/ddm_rx_slow.lib
+
+# ---------------------------------------------------------------------------
+# Loading
+# ---------------------------------------------------------------------------
+
+# Liberty of the slow corner, with the partition's own view at the top
+proc read_slow_views {} {
+  global cell_libs macro_libs level partition_lib
+  foreach lib $cell_libs(slow) {
+    read_liberty $lib
+  }
+  if {$level eq "ddm_top"} {
+    read_liberty $partition_lib
+  } else {
+    foreach lib $macro_libs {
+      read_liberty $lib
+    }
+  }
+}
+
+# A stage's input database with the slow corner, the mode's SDC and the
+# estimation parasitics
+proc load_stage {odb {mode func}} {
+  global project_dir level tech_dir dont_use
+  read_slow_views
+  read_db $odb
+  set_dont_use $dont_use(place)
+  read_sdc $project_dir/flow/sdc/${level}_${mode}.sdc
+  if {$mode eq "shift"} {
+    release_clock_gates
+  }
+  source $tech_dir/rc.tcl
+}
+
+# Cells added by the stage join the supply nets before the save
+# OpenSTA passes no rising edge through an ASAP7 clock gate whose test
+# enable is held at 1, which leaves every gated register untimed in shift
+# mode. Flow sessions of that mode hold the scan flip-flops' SE pins at 1 in
+# place of the port, so the gates pass the clock. Sign-off reads the SDC as
+# written.
+proc release_clock_gates {} {
+  set flops [get_cells -hierarchical -filter "ref_name =~ SDFH*" *]
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
+}
+
+proc save_stage {name} {
+  global build_dir
+  if {[llength [[ord::get_db_block] getGlobalConnects]]} {
+    global_connect
+  }
+  write_db $build_dir/$name.odb
+}
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+proc report_stage_timing {name} {
+  global report_dir
+  set file $report_dir/$name.rpt
+  report_tns                                          > $file
+  report_wns                                          >> $file
+  report_worst_slack -max                             >> $file
+  report_worst_slack -min                             >> $file
+  report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 3 -digits 1 >> $file
+  report_check_types -max_slew -max_capacitance -violators >> $file
+  set wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+  puts [format "%s: WNS %.1f ps, TNS %.1f ps" $name $wns $tns]
+}

@@ -1,0 +1,50 @@
+# ---------------------------------------------------------------------------
+# ddm_rx.toml
+# Sign-off configuration of the receive partition
+# ---------------------------------------------------------------------------
+
+include = "signoff/ddm_rx.limits.toml"
+design  = "designs/ddm_rx.json"
+
+[files]
+synth = "build/ddm_rx/results/1_synth.v"
+odb   = "build/ddm_rx/final.odb"
+gds   = "build/ddm_rx/final.gds"
+
+# ---------------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["flow/sdc/ddm_rx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/sdc/ddm_rx_shift.sdc"]
+
+# ---------------------------------------------------------------------------
+# Memories
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x28"
+model = ["sim/fakeram7_64x28.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched by placement"
