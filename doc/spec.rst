@@ -246,7 +246,8 @@ cell, so the throughput is exactly 16,384 / LANES cycles per cell.
 ------------
 
 Every memory output and every partition port is registered. The pipeline
-from a staging read to a channel is given in the following table.
+from a staging read to a channel has the stages given in the following
+table.
 
 .. list-table::
    :header-rows: 1
@@ -254,20 +255,30 @@ from a staging read to a channel is given in the following table.
    * - Stage
      - Register
    * - 1
-     - staging and factor addresses
+     - staging address
    * - 2
      - memory output (macro)
    * - 3
-     - memory data register
-   * - 4 to 6
-     - rotator multiply, sum and round
-   * - 7 to 9
-     - lane multiply, sum and accumulate
-   * - 10
-     - channel round and saturate
+     - staging data, recoded twiddle and factor address registers
+   * - 4
+     - rotator partial products, reduced to two rows
+   * - 5
+     - rotated sample, and the recoded factor
+   * - 6
+     - lane partial products, reduced to two rows
+   * - 7
+     - lane product
+   * - 8
+     - lane accumulator
+   * - 9
+     - channel holding register (round and saturate)
 
-The factor read is issued so that its data meets the rotated sample in
-stage 7. Energy takes two further stages after the four channels are held.
+The twiddle and the factor are Booth-recoded in stage 3, so each multiplier
+needs two stages. The accumulator starts every hypothesis at 2^9, so the
+rounding offset is already in the sum when it is saturated. Energy is
+computed by one time-shared squarer and is reported 13 cycles after the
+four channels are held. A queued cell's first read follows the running
+cell's last read by the normal read interval of 8 / LANES cycles.
 
 4. Top
 ======
@@ -473,6 +484,39 @@ pins are at the west end of the spine-facing edge, energy and readout pins at
 the east end, and the clock and register bus at the centre. Partitions route
 signals on M1 to M6 and carry their own grid up to M6.
 
+The partition is built as follows (runs/02_first_placement.rst). The core
+is the synthesized area, with every flip-flop counted at its scan twin's
+area, divided by 0.54. The west column holds staging banks 0 and 1 and then
+factor stores 0 to 3 from north to south, and the result banks stack from
+the north. Every memory sits flush with the core edge. Halos are 0.5 um on
+the sides and 1.5 um in the stacking direction. The 4 um pin channels are
+hard blockages during placement and become soft after detailed placement,
+so that hold buffers can use them. The pins are on M5 along the north edge,
+in the following spans of the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Span
+   * - ``smp_*``
+     - 0 to 20%
+   * - ``go_*``, ``eng_idle``
+     - 20 to 27%
+   * - ``rst_n`` and register bus inputs
+     - 27 to 48%
+   * - ``clk_core``
+     - centre
+   * - register bus outputs and scan
+     - 52 to 70%
+   * - ``sel_*``
+     - 70 to 76%
+   * - ``nrg_*``, ``chn_*``
+     - 76 to 100%
+
+The partition grid has M5 and M6 straps at a 5.4 um pitch, with its supply
+pins on M6. Signals use M2 to M6, M1 carrying cell pins only.
+
 6.2 Top
 -------
 
@@ -484,6 +528,13 @@ channels between columns, 5 um at the east and west edges, a 30 um spine
 and 5 um north and south strips. The top routes signals on M1 to M7, and its
 grid uses M8 and M9 over everything, with M7 straps at most 20 um apart
 landing on the partition grid.
+
+Column positions are snapped to the 0.048 um pin pitch, so channels are
+9.978 um. The top grid has M7 straps at a 10 um pitch, and M8 and M9 straps
+1.6 um wide at a 20 um pitch, with its supply pins on M9. The cube controls,
+``clk_core`` and ``rst_core_n`` lie within 20 um of the north centre, the
+record pins within 80 um of the south centre, and the ring and scan pins on
+the west and east edges within 15 um of the spine.
 
 6.3 IR-drop budget
 ------------------
@@ -509,8 +560,14 @@ Scan is full. Every flip-flop is replaced by its scan twin and stitched in
 chains ordered by placement. Chains never mix clock domains, and none is
 longer than 2,000 flip-flops. Each partition has four chains.
 
+Chains are balanced strips walked in 8 um bands. No chain ends on the first
+stage of a synchronizer, and every scan port has its own buffer. Because the
+ASAP7 scan flip-flop has only an inverted output, each link of a chain
+inverts the shifted data.
+
 LVT is the main flavour and gives the flip-flops and clock buffers. SLVT is
 used only where setup needs it, at most 35% of the cells of each level.
+Synthesis maps to LVT alone, so SLVT cells come only from timing repair.
 
 8. Budgets and margins
 ======================

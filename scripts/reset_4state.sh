@@ -94,4 +94,5 @@ EOF
 iverilog -g2012 -o "$work/reset.vvp" -I "$work" -y "$source_root/rtl" -Y .sv -s ddm_reset_tb \
   $files $memories tb/ddm_icg_model.sv tb/ddm_reset_tb.sv
 vvp -n "$work/reset.vvp" | tee "$work/reset.log"
-tail -n 1 "$work/reset.log" | grep -qx "RESET PASS"
+# vvp may print its own $finish line after the verdict
+grep -v "\$finish called" "$work/reset.log" | tail -n 1 | grep -qx "RESET PASS"

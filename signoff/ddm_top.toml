@@ -24,6 +24,71 @@ name = "shift"
 sdc  = ["flow/sdc/ddm_top_shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------------
+
+# The stream and ring budgets are the specification's. Scan ports carry no
+# functional path in func, and shift keeps the functional budgets with half
+# the shift period on the scan ports.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+[[timing.port]]
+name      = "cube_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.59]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name      = "rec_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.41]
+output_ns = [0.0, 0.41]
+
+[[timing.port]]
+name      = "ring_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver    = "BUFx4_ASAP7_75t_L"
+load_ff   = 4
+
+# ---------------------------------------------------------------------------
+# Partition
+# ---------------------------------------------------------------------------
+
+[[macro]]
+name = "ddm_rx"
+lef  = "build/ddm_rx/abstract/ddm_rx.lef"
+lib  = { slow = "build/ddm_rx/abstract/ddm_rx_slow.lib", typical = "build/ddm_rx/abstract/ddm_rx_typical.lib", fast = "build/ddm_rx/abstract/ddm_rx_fast.lib" }
+gds  = "build/ddm_rx/final.gds"
+
+# ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,62 @@
+=========
+Run table
+=========
+
+Every run that decided something is listed below, newest last. Timing is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the uncertainties of the
+SDC, in mode ``func``, before the clock tree (ideal clocks). Hold before the
+clock tree is listed for completeness only. Overflow and DRC are blank where
+the run stopped before global or detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Std-cell area (um2)
+   * - 01 first synthesis
+     - ``ddm_rx``
+     - 6eea37e
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 18,861 mapped (estimate)
+     - --
+   * - 02 first placement
+     - ``ddm_rx``
+     - c6a0cce
+     - detailed placement
+     - +125.1
+     - 0
+     - +19.2
+     - --
+     - --
+     - 28,320
+     - 3,796
+   * - 02 first placement
+     - ``ddm_top``
+     - c6a0cce
+     - detailed placement
+     - +43.2
+     - 0
+     - +19.3
+     - --
+     - --
+     - 28,374
+     - 4,344
+
+Records:
+
+* ``01_first_synthesis.rst``: cell counts and the choice of LANES.
+* ``02_first_placement.rst``: both levels placed on their floorplans.
