@@ -28,12 +28,12 @@ sdc  = ["flow/sdc/ddm_rx_shift.sdc"]
 # ---------------------------------------------------------------------------
 
 # Every partition port is registered at both ends, so each side gets half
-# the period. Scan ports carry no functional path in func.
+# the period, scan ports included.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
 

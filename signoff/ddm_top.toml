@@ -27,14 +27,14 @@ sdc  = ["flow/sdc/ddm_top_shift.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# The stream and ring budgets are the specification's. Scan ports carry no
-# functional path in func, and shift keeps the functional budgets with half
-# the shift period on the scan ports.
+# The stream and ring budgets are the specification's. Scan ports take at
+# least half the core period in both modes, and shift keeps the functional
+# budgets.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns  = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
 

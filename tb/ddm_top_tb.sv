@@ -310,6 +310,17 @@ module ddm_top_tb;
     return -1;
   endfunction
 
+  // Chirps 0 to chirps - 1 of a complete case cell
+  function automatic void stream_add_cell(input int cell_index, input int chirps = CHIRPS);
+    for (int beat = 0; beat < case_beats; beat++)
+      if (beat_cell[beat] == cell_index && beat_chirp[beat] < chirps)
+        stream_add(beat);
+  endfunction
+
+  function automatic logic [9:0] cell_range(input int cell_index);
+    return beat_mem[cell_first_beat(cell_index)][265:256];
+  endfunction
+
   // =========================================================================
   // Cell framing of a stream, as the cube port must do it after a reset
   // =========================================================================
@@ -585,6 +596,9 @@ module ddm_top_tb;
 
   bit     core_reported    = 1'b0;
   bit     ring_reported    = 1'b0;
+  bit     core_low_3       = 1'b0;
+  bit     flags_cleared    = 1'b0;
+  bit     flags_reported   = 1'b0;
 
   // Reported once for each reset, with the first edge count seen
   always @(posedge clk_core) begin
@@ -595,8 +609,23 @@ module ddm_top_tb;
     end
     if (rst_core_n)
       core_reported = 1'b0;
+
+    // Record flags low from edge 3 of a core reset until the next record
+    if (core_checks_on && core_low_1 && core_low_2 && core_low_3)
+      flags_cleared = 1'b1;
+    if (rec_valid && rec_first && rst_core_n)
+      flags_cleared = 1'b0;
+    if (flags_cleared && !rec_valid && (rec_first || rec_last) && !flags_reported) begin
+      fail($sformatf("rec_first %0d and rec_last %0d with rec_valid low after edge 3 of a core reset",
+                     rec_first, rec_last));
+      flags_reported = 1'b1;
+    end
+    if (!rst_core_n && !core_low_1)
+      flags_reported = 1'b0;
+
     if (core_low_2 && core_low_1)
       core_checks_on = 1'b1;
+    core_low_3 = core_low_2;
     core_low_2 = core_low_1;
     core_low_1 = !rst_core_n;
     core_low_edges = rst_core_n ? 0 : core_low_edges + 1;
@@ -1442,9 +1471,14 @@ module ddm_top_tb;
       stream_add_range(pass == 0 ? 0 : CHIRPS, case_beats - 1);
     start_stream(0, 0);
 
+    // A beat every second cycle until staging first fills, so that the cube
+    // skid buffer takes an odd number of beats at that boundary
+    source_every = 2;
+
     foreach (lengths[l]) begin
       foreach (beats[b]) begin
         wait_records(sink_done + 1);
+        source_every = 0;
         stall_length = lengths[l];
         if (beats[b] < 0) begin
           stall_beat = 3;
@@ -1504,7 +1538,7 @@ module ddm_top_tb;
     int first_end;
     int second_end;
     int third_end;
-    watchdog_ns = 200000.0;
+    watchdog_ns = 400000.0;
     start_case("workload");
     reg_write(ADDR_CTRL, 32'h1);
 
@@ -1529,6 +1563,91 @@ module ddm_top_tb;
     reg_expect(ADDR_FRAME_COUNT, 32'h0, "FRAME_COUNT after three cells");
     reg_expect(ADDR_STREAM_ERRORS, 32'h0, "STREAM_ERRORS after three cells");
     note("single cells: one record each");
+    groups_in_part_filled_banks();
+    markers_behind_records();
+  endtask
+
+  // Groups of one or two cells with a pause after each, so that banks close
+  // part-filled while the other bank is still computing. A start is always
+  // queued, so the records follow each other at the cell rate.
+  task automatic groups_in_part_filled_banks();
+    int group_sizes [4];
+    int cell_index;
+    int first_record;
+
+    group_sizes  = '{2, 1, 2, 1};
+    cell_index   = 3;
+    first_record = sink_done;
+    stream_length = source_next;
+    foreach (group_sizes[group]) begin
+      for (int member = 0; member < group_sizes[group]; member++) begin
+        if (cell_index >= case_cells || cell_range(cell_index) == cell_range(cell_index - 1)) begin
+          fail("case has too few cells for the part-filled bank check");
+          return;
+        end
+        stream_add_cell(cell_index);
+        cell_index++;
+      end
+      reframe();
+      source_limit = stream_length;
+      wait (source_next == stream_length && !cube_valid);
+      repeat (300) @(posedge clk_core);
+    end
+
+    wait_records(expect_records);
+    for (int record = first_record + 1; record < expect_records; record++)
+      if (record_start[record] - record_start[record - 1] != longint'(CELL_CYCLES))
+        fail($sformatf("record %0d starts %0d cycles after the one before, with cells waiting in part-filled banks",
+                       record, record_start[record] - record_start[record - 1]));
+    note($sformatf("part-filled banks: %0d records at the cell rate", expect_records - first_record));
+  endtask
+
+  // Six frame-end markers while two records wait for the sink, so that the
+  // readout order fills and the fifth marker has to wait for room
+  task automatic markers_behind_records();
+    int     chosen [$];
+    int     last_cell;
+    int     records_before;
+    longint deadline;
+
+    last_cell = -1;
+    for (int cell_index = 0; cell_index < case_cells; cell_index++) begin
+      if (cell_range(cell_index) == case_last_range)
+        last_cell = cell_index;
+      else if (chosen.size() < 4 && cell_range(cell_index) != (chosen.size() == 0 ? stream_range[source_next - 1]
+                                                                                    : cell_range(chosen[$])))
+        chosen.push_back(cell_index);
+    end
+    if (last_cell < 0 || chosen.size() < 4) begin
+      fail("case has no LAST_RANGE cell or too few other cells for the marker check");
+      return;
+    end
+
+    // Cells A and B, six short LAST_RANGE runs, each closed by a short run of
+    // cell D, then cell C
+    sink_blocked_until = core_cycle + 3 * CELL_CYCLES;
+    records_before = sink_done;
+    stream_length  = source_next;
+    stream_add_cell(chosen[0]);
+    stream_add_cell(chosen[1]);
+    for (int marker = 0; marker < 6; marker++) begin
+      stream_add_cell(last_cell, 10);
+      stream_add_cell(chosen[3], 10);
+    end
+    stream_add_cell(chosen[2]);
+    reframe();
+    source_limit = stream_length;
+
+    deadline = core_cycle + 6 * CELL_CYCLES;
+    while (sink_done < expect_records && core_cycle < deadline)
+      @(posedge clk_core);
+    if (sink_done != expect_records)
+      fail($sformatf("%0d of 3 records out after six markers behind two waiting records",
+                     sink_done - records_before));
+    expect_quiet(CELL_CYCLES);
+    reg_expect(ADDR_FRAME_COUNT, 32'(expect_frames), "FRAME_COUNT after six markers");
+    reg_expect(ADDR_STREAM_ERRORS, {16'(expect_extra), 16'(expect_short)}, "STREAM_ERRORS after six markers");
+    note($sformatf("six markers behind two waiting records: %0d frame ends", expect_frames));
   endtask
 
   // A case streamed with random gaps on both sides
@@ -1687,6 +1806,21 @@ module ddm_top_tb;
     while (!(sink_done >= 2 && expect_range[sink_next - 1] == 1))
       @(posedge clk_core);
     core_reset_in_traffic("in mid-frame");
+    source_hold_at_cell = 1'b0;
+
+    // Reset while beat 7 waits and beat 0 of the next record is in the
+    // record skid buffer, after two records have backed up
+    wait_records(sink_done + 1);
+    sink_blocked_until = core_cycle + 2 * CELL_CYCLES;
+    stall_now    = 1'b0;
+    stall_beat   = 7;
+    stall_length = 1000000;
+    stall_state  = 1;
+    while (stall_state != 3)
+      @(posedge clk_core);
+    repeat (100) @(posedge clk_core);
+    core_reset_in_traffic("with beat 7 waiting and the next record behind it");
+    stall_until = core_cycle;
     source_hold_at_cell = 1'b0;
 
     // Reset after the sink took beats 0 to 2 of a record

@@ -91,6 +91,8 @@ set_output_delay {*}$outside -min 0       [get_ports {reg_ack reg_err reg_rdata*
 # ---------------------------------------------------------------------------
 
 # Scan data is not captured while scan_en is low and the chains are timed
-# in shift mode, so the scan ports take no outside delay here
-set_input_delay  {*}$outside 0 [get_ports scan_in*]
-set_output_delay {*}$outside 0 [get_ports scan_out*]
+# in shift mode, so the scan ports only take the partition budget here
+set_input_delay  {*}$outside -max $budget [get_ports scan_in*]
+set_input_delay  {*}$outside -min 0       [get_ports scan_in*]
+set_output_delay {*}$outside -max $budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0       [get_ports scan_out*]

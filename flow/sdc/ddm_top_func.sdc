@@ -100,7 +100,7 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # ---------------------------------------------------------------------------
 
 # Scan data is not captured while scan_en is low and the chains are timed
-# in shift mode, so the scan ports take no outside delay here. Chains 0 to
+# in shift mode, so the scan ports take half a period here. Chains 0 to
 # 38 hold clk_core flip-flops and chain 39 the clk_ring ones.
 set core_scan_in  {}
 set core_scan_out {}
@@ -108,7 +108,11 @@ for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core 0 $core_scan_in
-set_output_delay {*}$core 0 $core_scan_out
-set_input_delay  {*}$ring 0 [get_ports {scan_in[39]}]
-set_output_delay {*}$ring 0 [get_ports {scan_out[39]}]
+set_input_delay  {*}$core -max [expr {0.5 * $core_period}] $core_scan_in
+set_input_delay  {*}$core -min 0                           $core_scan_in
+set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_out
+set_output_delay {*}$core -min 0                           $core_scan_out
+set_input_delay  {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_in[39]}]
+set_input_delay  {*}$ring -min 0                           [get_ports {scan_in[39]}]
+set_output_delay {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_out[39]}]
+set_output_delay {*}$ring -min 0                           [get_ports {scan_out[39]}]
