@@ -350,6 +350,11 @@ complete and not yet started. The rules are the following.
   progress in it, fewer than two cells held in the partitions and no
   unstarted cell waiting in the other bank.
 * A result bank is freed when beat 7 of its record enters the record port.
+* The readout order holds four entries, cells started or markers passed and
+  not yet read out. While it is full, no cell starts and no marker passes.
+* When a bank closes part-filled while a cell of the other bank is
+  computing, its first cell is queued at once, and its record follows the
+  previous one after exactly 16,384 / LANES cycles.
 * The spine leaves reset two cycles before the partitions, and the cube port
   and factor accesses wait for the partitions.
 * A frame-end marker at the head of the queue is passed to the selector's
