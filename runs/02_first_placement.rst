@@ -1,6 +1,6 @@
-=========================================
+==========================================
 02 First placement of partition and top
-=========================================
+==========================================
 
 Both levels were synthesized in OpenROAD-flow-scripts and taken through the
 project's floorplan, scan replacement, taps, power grid, global placement,

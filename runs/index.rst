@@ -60,3 +60,4 @@ Records:
 
 * ``01_first_synthesis.rst``: cell counts and the choice of LANES.
 * ``02_first_placement.rst``: both levels placed on their floorplans.
+* ``03_mutants.rst``: mutant survivors and the bench checks that answered them.
