@@ -31,6 +31,8 @@ The following table compares the targets with what has been measured so far.
 | Top outline | about 2:1, channels at most 10 um | 482.6 x 261.4 um (1.85:1), 9.98 um channels | runs/02_first_placement.rst |
 | SLVT share | at most 35% per level | 0% (`ddm_rx`), 0.1% (`ddm_top`) at placement | runs/02_first_placement.rst |
 | Hypothesis decision | at most 8 cycles | 6 by construction, not measured | open |
+| Bench on RTL | every run passes | 12 of 12 (`ddm_top_tb`), 4 of 4 (`ddm_rx_tb`) | `signoff run --only bench` |
+| Mutants | 85% of 30, 70% of 20 in control | `ddm_top` 29 of 30 and 16 of 20, `ddm_rx` 30 of 30 and 19 of 20 | runs/03_mutants.rst |
 | Setup and hold after routing | 0 ps | not run | open |
 | Static IR drop | 1% partition, 2% top | not run | open |
 | Correlation figures | 10% on 90% of nets, GRT WNS within margin | not run | open |
