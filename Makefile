@@ -95,12 +95,13 @@ RX_SDC      := flow/sdc/ddm_rx_func.sdc flow/sdc/ddm_rx_shift.sdc
 TOP_SDC     := flow/sdc/ddm_top_func.sdc flow/sdc/ddm_top_shift.sdc
 
 # One script in its own session: $(1) level, $(2) script, $(3) log name,
-# $(4) further settings. The log's end is shown when the run fails.
+# $(4) further settings. The output's end is shown when the run fails.
 define openroad
 mkdir -p $(BUILD)/$(1)/logs && \
 	  LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(TECH) THREADS=$(THREADS) $(4) \
-	  $(PIN) openroad -exit -no_splash -log $(BUILD)/$(1)/logs/$(3).log flow/scripts/$(2) > /dev/null \
-	  || { tail -n 20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+	  $(PIN) openroad -exit -no_splash -log $(BUILD)/$(1)/logs/$(3).log flow/scripts/$(2) \
+	  > $(BUILD)/$(1)/logs/$(3).out 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/$(3).out; exit 1; }
 endef
 
 # Stage chain of one level: $(1) level, $(2) floorplan script,
@@ -141,10 +142,65 @@ $(BUILD)/$(1)/3_place.sig: $(BUILD)/$(1)/3_4_place_resized.odb $(COMMON) flow/sc
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sig
 	$$(call openroad,$(1),detail_place.tcl,3_5_place_dp)
 
+$(BUILD)/$(1)/4_cts.sig: $(BUILD)/$(1)/3_place.odb $(COMMON) flow/scripts/cts.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sig
+	$$(call openroad,$(1),cts.tcl,4_cts)
+
+$(BUILD)/$(1)/5_1_grt.sig: $(BUILD)/$(1)/4_cts.odb $(COMMON) flow/scripts/global_route.tcl flow/scripts/route_settings.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.sig
+	$$(call openroad,$(1),global_route.tcl,5_1_grt)
+
+$(BUILD)/$(1)/5_2_route.sig: $(BUILD)/$(1)/5_1_grt.odb $(COMMON) flow/scripts/detail_route.tcl flow/scripts/route_settings.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.sig
+	$$(call openroad,$(1),detail_route.tcl,5_2_route)
+
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/5_2_route.odb $(COMMON) flow/scripts/final.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.sig
+	$$(call openroad,$(1),final.tcl,final)
+
+$(BUILD)/$(1)/reports/final_func.rpt: $(BUILD)/$(1)/final.odb flow/scripts/report_final.tcl
+	$$(call openroad,$(1),report_final.tcl,report_final)
+
+# The layout is streamed with the platform's layer map, from a technology
+# file whose LEF paths count from the DEF's folder
+$(BUILD)/$(1)/objects/klayout.lyt: $(TECH)/settings.tcl
+	mkdir -p $$(dir $$@)
+	$$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --output $$@ \
+	  --lef-files $(KLAYOUT_LEFS_$(1)) --reference-dir $(BUILD)/$(1) \
+	  --map-files $$(wildcard $(FLOW_HOME)/platforms/asap7/*map)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.def $(BUILD)/$(1)/objects/klayout.lyt $(GDS_EXTRA_$(1))
+	GDS_ALLOW_EMPTY="fakeram.*" $(PIN) klayout -zz -rd design_name=$(1) \
+	  -rd in_def=$(BUILD)/$(1)/final.def \
+	  -rd in_files="$(CELL_GDS) $(GDS_EXTRA_$(1))" \
+	  -rd config_file= -rd seal_file= \
+	  -rd out_file=$$@ \
+	  -rd tech_file=$(BUILD)/$(1)/objects/klayout.lyt \
+	  -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/$(1)/logs/gds.log; exit 1; }
+
 # Placed timing in each mode at the slow corner
 $(BUILD)/$(1)/reports/3_place_%.rpt: $(BUILD)/$(1)/3_place.odb flow/scripts/report_place.tcl
 	$$(call openroad,$(1),report_place.tcl,3_place_$$*,MODE=$$*)
 endef
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE   ?= python3
+CELL_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+MEMORY_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
+                $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+KLAYOUT_LEFS_ddm_rx  := $(CELL_LEFS) $(MEMORY_LEFS)
+KLAYOUT_LEFS_ddm_top := $(CELL_LEFS) $(CURDIR)/$(RX)/abstract/ddm_rx.lef
+GDS_EXTRA_ddm_rx     :=
+GDS_EXTRA_ddm_top    := $(RX)/final.gds
 
 $(eval $(call stages,ddm_rx,floorplan_rx.tcl,pdn_rx.tcl,,$(RX_SDC)))
 $(eval $(call stages,ddm_top,floorplan_top.tcl,pdn_top.tcl,$(RX)/abstract/ddm_rx.lef $(RX)/abstract/ddm_rx_slow.lib,$(TOP_SDC)))
@@ -156,7 +212,7 @@ $(eval $(call stages,ddm_top,floorplan_top.tcl,pdn_top.tcl,$(RX)/abstract/ddm_rx
 # One session a corner, so that each view keeps its own clock-to-output
 RX_VIEWS    := $(foreach corner,slow typical fast,$(RX)/abstract/ddm_rx_$(corner).lib) $(RX)/abstract/ddm_rx.lef
 
-$(RX)/abstract.sig: $(RX)/3_place.odb $(COMMON) flow/scripts/abstract.tcl $(RX_SDC) FORCE
+$(RX)/abstract.sig: $(RX)/final.odb $(RX)/reports/final_func.rpt $(COMMON) flow/scripts/abstract.tcl $(RX_SDC) FORCE
 	$(signature)
 
 $(RX_VIEWS) &: $(RX)/abstract.sig
@@ -185,7 +241,7 @@ $(RX)/reports/check_3_place_%.txt: $(RX)/3_place.odb flow/scripts/check_stage.tc
 # Level targets
 # ---------------------------------------------------------------------------
 
-.PHONY: rx-floorplan rx-gpl rx-place top-floorplan top-place
+.PHONY: rx-floorplan rx-gpl rx-place rx-final top-floorplan top-place top-final
 
 rx-floorplan: $(RX)/2_floorplan.odb
 
@@ -195,11 +251,32 @@ rx-place: $(RX)/3_place.odb $(RX)/reports/3_place_func.rpt $(RX)/reports/3_place
           $(RX)/reports/check_3_place_func.txt $(RX)/reports/check_3_place_shift.txt
 	python3 scripts/check_floorplan.py --level ddm_rx --stage place
 
+rx-final: $(RX)/final.gds $(RX)/reports/final_func.rpt
+
 top-floorplan: $(TOP)/2_floorplan.odb
 
 top-place: $(TOP)/3_place.odb $(TOP)/reports/3_place_func.rpt $(TOP)/reports/3_place_shift.rpt \
            $(TOP)/reports/check_3_place_func.txt $(TOP)/reports/check_3_place_shift.txt
 	python3 scripts/check_floorplan.py --level ddm_top --stage place
+
+top-final: $(TOP)/final.gds $(TOP)/reports/final_func.rpt
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# Every level to GDS, then the sign-off command and the project's own
+# checks. Each step runs even when an earlier one fails, and the target
+# fails at the end if any did.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff
+signoff: rx-final rx-abstract top-final
+	@status=0; \
+	signoff run signoff/ddm_rx.toml  -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ddm_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	scripts/flat_timing.sh || status=1; \
+	exit $$status
 
 # ---------------------------------------------------------------------------
 # Pictures

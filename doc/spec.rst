@@ -364,9 +364,11 @@ complete and not yet started. The rules are the following.
 4.3 Decision loop
 -----------------
 
-The decision loop is budgeted as follows, counting from the last energy
-report registered at the partition output (cycle 0). It takes 6 of the 8
-allowed cycles.
+The decision loop is built as follows, counting from the last energy report
+registered at the partition output (cycle 0). It takes 7 of the 8 allowed
+cycles. The plan counted 6, ending at the partition's input register. The
+decision register of the result bank loads one edge later, from that input
+register, and the selected index counts as registered only there.
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +386,13 @@ allowed cycles.
    * - 5
      - broadcast register near each partition row
    * - 6
-     - ``sel_hyp`` registered inside every partition
+     - ``sel_hyp`` input register inside every partition
+   * - 7
+     - decision register of the cell's result bank in every partition
+
+The latency is measured by ``scripts/decision_latency.sh``, which runs its
+own testbench (``tb/ddm_decision_tb.sv``) on the cases ``targets`` and
+``ties`` and fails above 8 cycles.
 
 4.4 Readout
 -----------
@@ -573,6 +581,20 @@ inverts the shifted data.
 LVT is the main flavour and gives the flip-flops and clock buffers. SLVT is
 used only where setup needs it, at most 35% of the cells of each level.
 Synthesis maps to LVT alone, so SLVT cells come only from timing repair.
+
+Each level's tree is built from its clock port, with the clock gates'
+branches below it, and clock wires are estimated on M5. The memories' clock
+pins are taken off the root while the partition's tree is built and are
+then joined to the nearest leaf buffer of the ungated tree. Each memory is
+then clocked together with the registers around it, not on a macro tree of
+its own. At the top, each partition's clock pin joins the tree at the
+ungated buffer whose arrival comes closest to the top's mean register
+latency less the partition's own mean latency, which is measured on the
+routed partition. A buffer's distance from the pin counts against it at
+1 ps per micron.
+
+Flow sessions after the tree leave ``scan_en`` free, so that the shift
+paths get hold repair together with the functional ones.
 
 8. Budgets and margins
 ======================

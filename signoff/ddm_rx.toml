@@ -3,7 +3,7 @@
 # Sign-off configuration of the receive partition
 # ---------------------------------------------------------------------------
 
-include = "signoff/ddm_rx.limits.toml"
+include = ["signoff/ddm_rx.limits.toml", "signoff/ddm_rx_power.toml"]
 design  = "designs/ddm_rx.json"
 
 [files]

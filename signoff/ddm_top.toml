@@ -3,7 +3,7 @@
 # Sign-off configuration of the demodulator top
 # ---------------------------------------------------------------------------
 
-include = "signoff/ddm_top.limits.toml"
+include = ["signoff/ddm_top.limits.toml", "signoff/ddm_top_power.toml"]
 design  = "design.json"
 
 [files]

@@ -11,18 +11,15 @@ file mkdir $partition_dir
 foreach lib [concat $cell_libs($corner) $macro_libs] {
   read_liberty $lib
 }
-read_db $build_dir/3_place.odb
+read_db $build_dir/final.odb
 
 # The SDC leaves out its port drivers for this, because write_timing_model
 # would fold the driver's delay into every arc of the view
 set ::timing_model_views 1
+set ::clock_tree_built   1
 read_sdc $project_dir/flow/sdc/ddm_rx_func.sdc
-source $tech_dir/rc.tcl
-
-set_routing_layers \
-  -signal [join $signal_layers(ddm_rx) -] \
-  -clock  [join $clock_layers(ddm_rx) -]
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $build_dir/final.spef
 
 write_timing_model -library_name ddm_rx_$corner -cell_name ddm_rx $partition_dir/ddm_rx_$corner.lib
 

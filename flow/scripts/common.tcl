@@ -41,11 +41,33 @@ proc read_slow_views {} {
   }
 }
 
-# A stage's input database with the slow corner, the mode's SDC and the
-# estimation parasitics
-proc load_stage {odb {mode func}} {
+# Slow and fast corners in one session, for hold repair
+proc read_corner_views {} {
+  global cell_libs macro_libs level partition_dir
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach lib $cell_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+    if {$level eq "ddm_top"} {
+      read_liberty -corner $corner $partition_dir/ddm_rx_$corner.lib
+    } else {
+      foreach lib $macro_libs {
+        read_liberty -corner $corner $lib
+      }
+    }
+  }
+}
+
+# A stage's input database with the slow corner (or both), the mode's SDC
+# and the estimation parasitics
+proc load_stage {odb {mode func} {corners slow}} {
   global project_dir level tech_dir dont_use
-  read_slow_views
+  if {$corners eq "slow"} {
+    read_slow_views
+  } else {
+    read_corner_views
+  }
   read_db $odb
   set_dont_use $dont_use(place)
   read_sdc $project_dir/flow/sdc/${level}_${mode}.sdc
@@ -55,7 +77,6 @@ proc load_stage {odb {mode func}} {
   source $tech_dir/rc.tcl
 }
 
-# Cells added by the stage join the supply nets before the save
 # OpenSTA passes no rising edge through an ASAP7 clock gate whose test
 # enable is held at 1, which leaves every gated register untimed in shift
 # mode. Flow sessions of that mode hold the scan flip-flops' SE pins at 1 in
@@ -67,6 +88,23 @@ proc release_clock_gates {} {
   set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
 }
 
+# Once the tree is built, the SDC is read with clocks propagated, so that
+# the port budgets follow the mean clock arrival. Flow sessions leave scan_en
+# free, so that shift paths get hold repair together with the functional
+# ones.
+proc load_built_stage {odb {corners {slow fast}}} {
+  global project_dir level tech_dir dont_use
+  read_corner_views
+  read_db $odb
+  set_dont_use $dont_use(place)
+  set ::clock_tree_built 1
+  read_sdc $project_dir/flow/sdc/${level}_func.sdc
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports scan_en]
+  source $tech_dir/rc.tcl
+}
+
+# Cells added by the stage join the supply nets before the save
 proc save_stage {name} {
   global build_dir
   if {[llength [[ord::get_db_block] getGlobalConnects]]} {

@@ -1,0 +1,34 @@
+# ---------------------------------------------------------------------------
+# global_route.tcl
+# Global route, then repair on its parasitics
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_built_stage $build_dir/4_cts.odb
+source [file join [file dirname [info script]] route_settings.tcl]
+
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt_before_repair
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+
+repair_timing -setup -setup_margin $setup_margin(global_route) -repair_tns 100 -skip_last_gasp
+repair_timing -hold  -hold_margin  $hold_margin(global_route) -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+report_stage_timing 5_1_grt
+save_stage 5_1_grt

@@ -1,0 +1,26 @@
+# ---------------------------------------------------------------------------
+# report_final.tcl
+# Extracted timing of the sign-off database
+# ---------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_built_stage $build_dir/final.odb
+set_case_analysis 0 [get_ports scan_en]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/final.spef
+
+report_stage_timing final_func
+report_worst_slack -max
+report_worst_slack -min
+report_clock_skew
+
+# The top hangs each partition's clock pin where its tree reaches this much
+# earlier than the top's own registers
+set latency [mean_clock_arrival clk_core slow]
+set file [open $report_dir/clock_latency.txt w]
+puts $file [format "%.1f" $latency]
+close $file
+puts [format "Mean register clock latency, slow corner: %.1f ps" $latency]

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# ---------------------------------------------------------------------------
+# flat_timing.sh
+# Flat timing of the top and all partitions
+# ---------------------------------------------------------------------------
+set -u -o pipefail
+cd "$(dirname "$0")/.."
+
+out_dir=build/flat
+mkdir -p "$out_dir"
+cpus=${CPUS:-0-7}
+
+for file in build/ddm_rx/final.v build/ddm_rx/final.spef build/ddm_top/final.v build/ddm_top/final.spef; do
+  if [ ! -s "$file" ]; then
+    echo "FLAT FAIL: missing $file"
+    exit 1
+  fi
+done
+
+# One session for each mode and corner, with only that corner loaded
+failed=0
+for mode in func shift; do
+  for corner in slow fast; do
+    log=$out_dir/${mode}_$corner.log
+    if ! MODE=$mode CORNER=$corner OUT_DIR=$out_dir taskset -c "$cpus" \
+         sta -no_splash -exit flow/scripts/flat_timing.tcl > "$log" 2>&1; then
+      echo "FLAT FAIL: sta stopped in $mode $corner, see $log"
+      failed=1
+      continue
+    fi
+    line=$(grep "^FLAT $mode $corner " "$log")
+    if [ -z "$line" ]; then
+      echo "FLAT FAIL: no result in $log"
+      failed=1
+      continue
+    fi
+    echo "$line"
+    read -r setup hold < <(echo "$line" | sed -E 's/.*setup (-?[0-9.]+) ps.*hold (-?[0-9.]+) ps/\1 \2/')
+    if ! awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'; then
+      failed=1
+    fi
+  done
+done
+
+if [ "$failed" -eq 0 ]; then
+  echo "FLAT PASS"
+else
+  echo "FLAT FAIL"
+fi
+exit "$failed"
