@@ -144,21 +144,39 @@ proc port_net {name} {
   return $buffered
 }
 
-# A scan output is tied low in the RTL: the tie is removed once nothing
-# else uses it
+# A net left with its driver alone loses it, and so on back through the
+# driver's inputs. Synthesis buffers the tied scan outputs, so a tie cell
+# can sit two cells back from the port.
+proc remove_dead_driver {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set driver [lindex [$net getITerms] 0]
+  if {![$driver isOutputSignal]} {
+    return
+  }
+  set inst   [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_dead_driver $input
+  }
+}
+
+# A scan output is tied low in the RTL, and its old driver goes
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old   [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
-    if {[llength [$old getBTerms]] == 0 && [llength [$old getITerms]] == 1} {
-      set driver [lindex [$old getITerms] 0]
-      if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_dead_driver $old
   }
   regsub -all {[][]} $name _ base
   set port_side [odb::dbNet_create $block $base]
@@ -171,13 +189,7 @@ proc take_input {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     $iterm disconnect
-    if {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
-      set driver [lindex [$old getITerms] 0]
-      if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
-        odb::dbNet_destroy $old
-      }
-    }
+    remove_dead_driver $old
   }
   $iterm connect $net
 }

@@ -104,18 +104,19 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # ---------------------------------------------------------------------------
 
 # Scan data is not captured while scan_en is low and the chains are timed
-# in shift mode, so the scan ports take half a period here. Chains 0 to
-# 38 hold clk_core flip-flops and chain 39 the clk_ring ones.
+# in shift mode. The core chains' ports keep 100 ps outside here, because
+# a chain from a west partition crosses the whole die to its east pin.
+# Chains 0 to 38 hold clk_core flip-flops and chain 39 the clk_ring ones.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core -max [expr {0.5 * $core_period}] $core_scan_in
-set_input_delay  {*}$core -min 0                           $core_scan_in
-set_output_delay {*}$core -max [expr {0.5 * $core_period}] $core_scan_out
-set_output_delay {*}$core -min 0                           $core_scan_out
+set_input_delay  {*}$core -max 100 $core_scan_in
+set_input_delay  {*}$core -min 0   $core_scan_in
+set_output_delay {*}$core -max 100 $core_scan_out
+set_output_delay {*}$core -min 0   $core_scan_out
 set_input_delay  {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_in[39]}]
 set_input_delay  {*}$ring -min 0                           [get_ports {scan_in[39]}]
 set_output_delay {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_out[39]}]
