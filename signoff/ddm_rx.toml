@@ -78,3 +78,29 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ddm_rx_ctrl"
+text   = ["if (sel_valid_q && sel_bank_q == chn_bank_q)", "read_hyp <= sel_hyp_q;"]
+reason = "the spine reads a result bank only after its decision (interface, section 7.2) and the top's framer requests it at least three cycles later, and a bank is decided again only after its record has been read, so a decision and a request for one bank never arrive in the same cycle"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]",
+          "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "the factor words are 24 bits wide, and the upper byte of the 32-bit register bus reads as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]",
+          "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the factor words are 24 bits wide, and the upper byte of a register bus write is not stored"
+

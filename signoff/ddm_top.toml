@@ -27,14 +27,14 @@ sdc  = ["flow/sdc/ddm_top_shift.sdc"]
 # Port budgets
 # ---------------------------------------------------------------------------
 
-# The stream and ring budgets are the specification's. Scan ports take at
-# least half the core period in both modes, and shift keeps the functional
-# budgets.
+# The stream and ring budgets are the specification's. Scan ports take
+# 100 ps outside in func, where scan data is not captured, and half the
+# core period in shift, which keeps the functional budgets.
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.4545]
-output_ns = [0.0, 0.4545]
+input_ns  = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 driver    = "BUFx4_ASAP7_75t_L"
 load_ff   = 4
 
@@ -113,3 +113,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched by placement"
+
+# ---------------------------------------------------------------------------
+# Coverage
+# ---------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "ddm_framer"
+text   = ["default: state <= IDLE;"]
+reason = "the readout state is reset to IDLE and only ever assigned the five coded states, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "ddm_regs"
+text   = ["if (rx_ready) begin"]
+reason = "rx_ready rises two core cycles after the spine leaves reset, while a factor access reaches ISSUE only after the ring side has seen the end of the core reset through its synchronizer (at least two ring cycles) and the core side has seen the request low, so rx_ready is always high in ISSUE"
+
+[[coverage.exclude]]
+module = "ddm_regs"
+text   = ["access_status <= (refused || |(reg_ack & reg_err & pending)) ? STATUS_BUSY : STATUS_OK;"]
+reason = "a factor access goes to the partitions only while STATUS.idle is high, which needs CTRL.run low and every partition idle; a cell starts only while CTRL.run is set, and CTRL cannot be written before the access completes, so no partition can refuse it"
+
+[[coverage.exclude]]
+module = "ddm_ring_node"
+text   = ["end else if (!acknowledge) begin"]
+reason = "requests are decoded at least nine ring cycles apart and the four-phase handshake with the core at 909 ps ends within eight, while either reset clears both sides, so the previous acknowledge is always low when a request is pending"
+
+[[coverage.exclude]]
+module = "ddm_rx_ctrl"
+text   = ["if (sel_valid_q && sel_bank_q == chn_bank_q)", "read_hyp <= sel_hyp_q;"]
+reason = "the framer requests a result bank at least three cycles after the bank's decision reaches the partitions, and a bank is decided again only after its record has been read, so a decision and a request for one bank never arrive in the same cycle"

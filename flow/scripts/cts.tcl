@@ -36,11 +36,19 @@ puts "Macro clock pins off the root: [llength $macro_pins]"
 # Tree
 # ---------------------------------------------------------------------------
 
+# The top's registers spread over the spine, strips and channels, where the
+# gated branches came out up to 250 ps ahead of the free tree. Its tree
+# keeps the same number of levels behind every clock gate.
+set tree_options {}
+if {$level eq "ddm_top"} {
+  lappend tree_options -balance_levels
+}
 clock_tree_synthesis \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_options
 
 # ---------------------------------------------------------------------------
 # Macro clock pins back onto the tree

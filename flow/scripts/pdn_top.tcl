@@ -40,9 +40,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # ---------------------------------------------------------------------------
 
-# The top's M7 straps land on each partition's M6 supply pins
+# The top's M7 straps land on each partition's M6 supply pins. The spine's
+# M5 straps stop 2 um short of the pin edges: ending 0.5 um away, one
+# stood in line with a partition's clock pin and left it no access point.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ddm_rx \
-  -halo {0.5 0.5 0.5 0.5}
+  -halo {0.5 2.0 0.5 2.0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
