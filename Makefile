@@ -237,6 +237,11 @@ $(TOP)/reports/check_3_place_%.txt: $(TOP)/3_place.odb flow/scripts/check_stage.
 $(RX)/reports/check_3_place_%.txt: $(RX)/3_place.odb flow/scripts/check_stage.tcl $(RX_SDC)
 	$(call openroad,ddm_rx,check_stage.tcl,check_3_place_$*,STAGE=3_place MODE=$*)
 
+# Netlist of the partition's global placement, where the chains are first
+# stitched, for the scan shift check in CI
+$(RX)/3_3_place_gp.v: $(RX)/3_3_place_gp.odb flow/scripts/write_netlist.tcl
+	$(call openroad,ddm_rx,write_netlist.tcl,write_netlist,STAGE=3_3_place_gp)
+
 # ---------------------------------------------------------------------------
 # Level targets
 # ---------------------------------------------------------------------------

@@ -41,8 +41,9 @@ signoff_step() {
 step model_unit        python3 model/test_model.py
 step sram_unit         scripts/run_bench.sh sram
 step reset_4state      scripts/reset_4state.sh
-step rx_function       signoff_step signoff/ddm_rx.toml  --only lock,design,bench,mutants -j 4 --out build/signoff_ci/rx
-step top_function      signoff_step signoff/ddm_top.toml --only lock,design,bench,mutants -j 8 --out build/signoff_ci/top
+step decision_latency  scripts/decision_latency.sh
+step rx_function       signoff_step signoff/ddm_rx.toml  --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci/rx
+step top_function      signoff_step signoff/ddm_top.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci/top
 
 # ---------------------------------------------------------------------------
 # Flow through global placement
@@ -50,6 +51,7 @@ step top_function      signoff_step signoff/ddm_top.toml --only lock,design,benc
 
 step rx_gpl            make rx-gpl
 step rx_floorplan      python3 scripts/check_floorplan.py --level ddm_rx --stage gpl
+step rx_scan_shift     bash -c "make build/ddm_rx/3_3_place_gp.v && scripts/scan_shift.sh ddm_rx build/ddm_rx/3_3_place_gp.v"
 step top_synth         make top-synth
 step rx_early          signoff_step signoff/ddm_rx.toml  --early build/ddm_rx/3_3_place_gp.odb --out build/signoff_ci/rx_early
 step top_early         signoff_step signoff/ddm_top.toml --early build/ddm_top/results/1_synth.v --out build/signoff_ci/top_early

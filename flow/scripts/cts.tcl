@@ -36,9 +36,8 @@ puts "Macro clock pins off the root: [llength $macro_pins]"
 # Tree
 # ---------------------------------------------------------------------------
 
-# The top's registers spread over the spine, strips and channels, where the
-# gated branches came out up to 250 ps ahead of the free tree. Its tree
-# keeps the same number of levels behind every clock gate.
+# The top's tree keeps the same number of levels behind every clock gate,
+# whose branches otherwise came out up to 250 ps ahead of the free tree
 set tree_options {}
 if {$level eq "ddm_top"} {
   lappend tree_options -balance_levels

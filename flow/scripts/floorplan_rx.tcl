@@ -189,10 +189,13 @@ set_io_pin_constraint -region [pin_region 0.52 0.70] -pin_names [port_names {reg
 set_io_pin_constraint -region [pin_region 0.70 0.76] -pin_names [port_names {sel_*}]
 set_io_pin_constraint -region [pin_region 0.76 1.00] -pin_names [port_names {nrg_* chn_*}]
 
-# The clock pin at the exact centre, where the top's tree ends
+# The clock pin at the exact centre, where the top's tree ends. It has the
+# size of the other pins: the partition's view blocks every layer up to M6
+# behind its edge, and a pin reaching 0.5 um into that block had no access
+# point at the top.
 lassign $pin_layers(ddm_rx) horizontal_layer vertical_layer
 place_pin -pin_name clk_core -layer $vertical_layer -force_to_die_boundary \
-  -location [list [expr {$die_width / 2}] $die_height] -pin_size {0.048 0.5}
+  -location [list [expr {$die_width / 2}] $die_height] -pin_size {0.024 0.084}
 
 place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer -min_distance 0.096
 
