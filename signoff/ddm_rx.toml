@@ -85,7 +85,7 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched by pla
 
 [[coverage.exclude]]
 module = "ddm_rx_ctrl"
-text   = ["if (sel_valid_q && sel_bank_q == chn_bank_q)", "read_hyp <= sel_hyp_q;"]
+text   = ["if (sel_valid_q && sel_bank_q == chn_bank_q)"]
 reason = "the spine reads a result bank only after its decision (interface, section 7.2) and the top's framer requests it at least three cycles later, and a bank is decided again only after its record has been read, so a decision and a request for one bank never arrive in the same cycle"
 
 # ---------------------------------------------------------------------------

@@ -140,5 +140,5 @@ reason = "requests are decoded at least nine ring cycles apart and the four-phas
 
 [[coverage.exclude]]
 module = "ddm_rx_ctrl"
-text   = ["if (sel_valid_q && sel_bank_q == chn_bank_q)", "read_hyp <= sel_hyp_q;"]
+text   = ["if (sel_valid_q && sel_bank_q == chn_bank_q)"]
 reason = "the framer requests a result bank at least three cycles after the bank's decision reaches the partitions, and a bank is decided again only after its record has been read, so a decision and a request for one bank never arrive in the same cycle"

@@ -21,6 +21,7 @@ module ddm_top_tb;
   localparam int RING_LOG          = 64;
 
   localparam int CELL_CYCLES       = 16384 / LANES;
+  localparam int STAGING_SLOTS     = 8;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 4;
   localparam int ARMING_MARGIN     = 4;
@@ -328,11 +329,13 @@ module ddm_top_tb;
   int   event_kind   [0:MAX_EVENTS-1];
   int   event_cell   [0:MAX_EVENTS-1];
   int   event_range  [0:MAX_EVENTS-1];
+  int   event_entry  [0:MAX_EVENTS-1];
   int   event_count  = 0;
   int   framed_short = 0;
   int   framed_extra = 0;
 
-  function automatic void add_event(input int kind, input int cell_index, input int range_index);
+  // Entry is the stream entry that completes a cell or gives a marker
+  function automatic void add_event(input int kind, input int cell_index, input int range_index, input int entry);
     if (event_count >= MAX_EVENTS) begin
       fail("more cells than the bench can hold");
       return;
@@ -340,6 +343,7 @@ module ddm_top_tb;
     event_kind[event_count]  = kind;
     event_cell[event_count]  = cell_index;
     event_range[event_count] = range_index;
+    event_entry[event_count] = entry;
     event_count++;
   endfunction
 
@@ -390,7 +394,7 @@ module ddm_top_tb;
         if (previous >= 0 && count < CHIRPS) begin
           framed_short++;
           if (previous == int'(case_last_range))
-            add_event(EVENT_MARKER, -1, previous);
+            add_event(EVENT_MARKER, -1, previous, entry);
         end
         previous = range_index;
         count    = 1;
@@ -408,10 +412,10 @@ module ddm_top_tb;
             beat_cell[stream_origin[start + chirp]]  = next_cell;
             beat_chirp[stream_origin[start + chirp]] = chirp;
           end
-          add_event(EVENT_CELL, next_cell, range_index);
+          add_event(EVENT_CELL, next_cell, range_index, entry);
           next_cell++;
         end else begin
-          add_event(EVENT_CELL, exact_cell(start), range_index);
+          add_event(EVENT_CELL, exact_cell(start), range_index, entry);
         end
       end
     end
@@ -1533,7 +1537,8 @@ module ddm_top_tb;
     check_throughput(expect_records - 9, expect_records - 1, "after the slow start");
   endtask
 
-  // One cell alone, then two cells with a long gap
+  // Two cells with a pause between them, one cell alone, then groups and
+  // markers
   task automatic test_sparse();
     int first_end;
     int second_end;
@@ -1550,13 +1555,20 @@ module ddm_top_tb;
     first_end    = cell_first_beat(1);
     second_end   = cell_first_beat(2);
     third_end    = cell_first_beat(3);
+
+    // Cell 1 arrives while cell 0 computes alone, so its part-filled bank
+    // must close at once and its record follow at the cell rate
     source_limit = first_end;
-    wait_records(1);
+    wait (source_next == first_end && !cube_valid);
+    repeat (300) @(posedge clk_core);
+    source_limit = second_end;
+    wait_records(2);
+    if (record_start[1] - record_start[0] != longint'(CELL_CYCLES))
+      fail($sformatf("record of a cell alone in a part-filled bank starts %0d cycles after the one computing, expected %0d",
+                     record_start[1] - record_start[0], CELL_CYCLES));
     expect_quiet(3 * CELL_CYCLES);
 
-    source_limit = second_end;
-    wait (source_next == second_end && !cube_valid);
-    repeat (3 * CELL_CYCLES) @(posedge clk_core);
+    // Cell 2 alone, with the engine idle
     source_limit = third_end;
     wait_records(3);
     expect_quiet(3 * CELL_CYCLES);
@@ -1710,6 +1722,124 @@ module ddm_top_tb;
     if (data[1])
       fail("STATUS.stopped still set after CTRL.run was written");
     finish_stream("refactor");
+  endtask
+
+  // Armed stop taken at a frame-end marker. The sink holds the records back
+  // at first, and more cells follow the marker than staging holds, so the
+  // port must hold them back until CTRL.run is set again.
+  task automatic test_framing();
+    int          marker_event;
+    int          frame_records;
+    int          second_frame [$];
+    int          staged;
+    int          records_before;
+    bit          ready_seen;
+    bit          source_waiting;
+    longint      deadline;
+    logic [31:0] data;
+    watchdog_ns = 300000.0;
+    start_case("framing");
+    reg_write(ADDR_CTRL, 32'h3);
+
+    // Case stream, then the cells behind its marker again, in range order
+    marker_event = -1;
+    for (int index = 0; index < event_count; index++) begin
+      if (event_kind[index] == EVENT_MARKER && marker_event < 0)
+        marker_event = index;
+      else if (event_kind[index] == EVENT_CELL && marker_event >= 0)
+        second_frame.push_back(event_cell[index]);
+    end
+    if (second_frame.size() == 0) begin
+      fail("case framing has no cell behind a frame-end marker");
+      return;
+    end
+    stream_clear();
+    stream_add_range(0, case_beats - 1);
+    for (int extra = 0; extra < 5; extra++)
+      stream_add_cell(second_frame[extra % second_frame.size()]);
+    sink_blocked_until = core_cycle + 1000000;
+    start_stream(25, 25);
+    deadline = core_cycle + 3 * CELL_CYCLES;
+
+    marker_event  = -1;
+    frame_records = 0;
+    for (int index = 0; index < event_count && marker_event < 0; index++) begin
+      if (event_kind[index] == EVENT_MARKER)
+        marker_event = index;
+      else
+        frame_records++;
+    end
+    if (marker_event < 0 || event_count - marker_event - 1 <= STAGING_SLOTS) begin
+      fail("case framing has no frame-end marker with more cells behind it than staging holds");
+      return;
+    end
+
+    // Stop taken at the marker while the frame's records wait
+    data = 32'h0;
+    while (core_cycle < deadline) begin
+      reg_read(ADDR_CTRL, data);
+      if (!data[0])
+        break;
+    end
+    if (data != 32'h2)
+      fail($sformatf("CTRL reads %h with the frame-end marker reached, expected 2", data));
+    repeat (2 * CELL_CYCLES + 1000) @(posedge clk_core);
+    if (!rec_valid)
+      fail("no record waits for the blocked sink after the stop");
+    reg_expect(ADDR_STATUS, 32'h2, "STATUS while records wait after a stop at a frame-end marker");
+
+    // Drained: idle only after the frame's records and its totals. The sink
+    // takes about one beat in a hundred, so that several polls see the drain.
+    sink_blocked_until = 0;
+    sink_gap           = 99;
+    for (int poll = 0; poll < 400; poll++) begin
+      reg_read(ADDR_STATUS, data);
+      if (data[0])
+        break;
+    end
+    if (!data[0])
+      fail("STATUS.idle never rose after a stop at a frame-end marker");
+    else if (sink_done != frame_records)
+      fail($sformatf("STATUS.idle high with %0d of the %0d records before the marker out", sink_done,
+                     frame_records));
+    reg_expect(ADDR_FRAME_COUNT, 32'h1, "FRAME_COUNT when idle after the marker");
+    reg_expect(ADDR_STATUS, 32'h3, "STATUS after a stop at a frame-end marker");
+    reg_expect(ADDR_CTRL, 32'h2, "CTRL after a stop at a frame-end marker");
+    sink_gap = 25;
+    while (frames_read < 1)
+      @(posedge clk_core);
+
+    // Staging full behind the marker: no start, no record, cube_ready low
+    records_before = sink_total;
+    ready_seen     = 1'b0;
+    source_waiting = 1'b1;
+    repeat (CELL_CYCLES) begin
+      @(posedge clk_core);
+      ready_seen     = ready_seen || cube_ready;
+      source_waiting = source_waiting && cube_valid;
+    end
+    if (ready_seen)
+      fail("cube_ready rose while stopped with staging full");
+    else if (!source_waiting)
+      fail("the source ran out of beats while stopped, so staging was never full");
+    if (sink_total != records_before || sink_in_record)
+      fail("a record came while stopped at a frame-end marker");
+
+    // Every slot but those of the cells before the marker is filled
+    staged = 0;
+    for (int index = marker_event + 1; index < event_count; index++)
+      if (event_kind[index] == EVENT_CELL && event_entry[index] <= last_taken)
+        staged++;
+    if (staged < STAGING_SLOTS - frame_records || staged > STAGING_SLOTS)
+      fail($sformatf("%0d cells staged behind the marker while stopped, expected %0d to %0d", staged,
+                     STAGING_SLOTS - frame_records, STAGING_SLOTS));
+    note($sformatf("stopped at the marker: %0d records out, %0d cells staged behind it", sink_done, staged));
+
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_read(ADDR_STATUS, data);
+    if (data[1])
+      fail("STATUS.stopped still set after CTRL.run was written");
+    finish_stream("framing with a stop at the marker");
   endtask
 
   // =========================================================================
@@ -2308,7 +2438,7 @@ module ddm_top_tb;
       "refactor":   test_refactor();
       "saturation": test_case("saturation", 0, 0);
       "ties":       test_case("ties", 40, 0);
-      "framing":    test_case("framing", 25, 25);
+      "framing":    test_framing();
       "targets":    test_case("targets", 0, 40);
       "core_reset": test_core_reset();
       "ring":       test_ring();
