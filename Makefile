@@ -294,15 +294,22 @@ RENDER_WIDTH_ddm_top := 4800
 IMAGE_WIDTH_ddm_rx   := 700
 IMAGE_WIDTH_ddm_top  := 1000
 
+define picture
+	mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(TECH) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
+	  STAGE=$(2) IMAGE=$(BUILD)/$(1)/reports/$(2).png IMAGE_WIDTH=$(RENDER_WIDTH_$(1)) \
+	  $(PIN) openroad -no_splash -gui -log $(BUILD)/$(1)/logs/image_$(2).log flow/scripts/save_image.tcl > /dev/null 2>&1
+	convert $(BUILD)/$(1)/reports/$(2).png -resize $(IMAGE_WIDTH_$(1))x -colors 48 $@
+endef
+
 runs/%_place.png: $(BUILD)/%/3_place.odb flow/scripts/save_image.tcl
-	mkdir -p $(BUILD)/$*/logs $(BUILD)/$*/reports
-	LEVEL=$* BUILD_DIR=$(BUILD)/$* TECH_DIR=$(TECH) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen \
-	  IMAGE=$(BUILD)/$*/reports/3_place.png IMAGE_WIDTH=$(RENDER_WIDTH_$*) \
-	  $(PIN) openroad -no_splash -gui -log $(BUILD)/$*/logs/image.log flow/scripts/save_image.tcl > /dev/null 2>&1
-	convert $(BUILD)/$*/reports/3_place.png -resize $(IMAGE_WIDTH_$*)x -colors 48 $@
+	$(call picture,$*,3_place)
+
+runs/%_final.png: $(BUILD)/%/final.odb flow/scripts/save_image.tcl
+	$(call picture,$*,final)
 
 .PHONY: images
-images: runs/ddm_rx_place.png runs/ddm_top_place.png
+images: runs/ddm_rx_place.png runs/ddm_top_place.png runs/ddm_rx_final.png runs/ddm_top_final.png
 
 # ---------------------------------------------------------------------------
 # Continuous integration

@@ -85,14 +85,17 @@ it. Bench runs are named as ``bench +plusargs``.
      - medium
      - The top's M7 straps are at most 20 um apart, and the partition's IR run
        is fed only at their landing points.
-     - ``ddm_rx`` IR check run both ways in the first routed run (not run yet)
+     - ``ddm_rx`` IR check fed at the landings (``signoff/ddm_rx.toml``) and
+       over every M6 pin (``signoff/ddm_rx_ir_default.toml``),
+       runs/04_partition_routed.rst
    * - R10
      - ``scan_en`` registered at the partition port was itself scan-replaced
        and followed chain data during shift.
      - medium
      - ``clk_core`` and ``scan_en`` are not registered at the partition
        boundary and reach the cells through buffers only.
-     - scan shift simulation on the routed top netlist (not run yet)
+     - ``scripts/scan_shift.sh`` on the routed netlists of both levels
+       (runs/05_top_routed.rst)
    * - R11
      - The floorplan sums gave 260 um, not 250, and default halos did not fit
        the west macro column.
@@ -135,7 +138,10 @@ it. Bench runs are named as ``bench +plusargs``.
      - high
      - A frame-end marker takes the dropped cell's place in cell order. It
        ends the frame and takes the armed stop without a record.
-     - ``ddm_top_tb +test=framing`` (frame end by a marker, totals and FRAME_COUNT); the armed stop at a marker is not tested yet
+     - ``ddm_top_tb +test=framing`` (frame end by a marker, totals and
+       FRAME_COUNT, the armed stop taken at the marker with staging filling
+       behind it, ``cube_ready`` low, STATUS.idle after the frame's records,
+       and the restart)
    * - S2
      - A core reset after the sink took three beats of a record: the unreset
        sink joined beats of two cells into one record.

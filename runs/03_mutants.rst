@@ -29,6 +29,11 @@ them, and the check was run again on the same RTL.
      - 29 of 30
      - 16 of 20
      - 23, 90, 91, 95, 102
+   * - ``ddm_top``
+     - with the sparse and framing checks (commit e9637e9)
+     - 29 of 30
+     - 17 of 20
+     - 23, 90, 95, 102
 
 The survivors were answered as follows.
 
@@ -51,9 +56,10 @@ The survivors were answered as follows.
        until the first record
    * - 91
      - ``ddm_sequencer`` waiting-bank test
-     - not caught. It can only delay the closing of a part-filled bank, and
-       the part-filled bank pattern added to ``+test=sparse`` does not reach
-       the state that shows it. Still open.
+     - caught by ``+test=sparse`` after the bars were first met: a second
+       cell arriving while the first of a part-filled bank computes must
+       start exactly 8,192 cycles after it, and the mutant starts it at
+       8,219.
    * - 90
      - ``ddm_sequencer`` range slot write enable
      - not catchable: the extra write lands in a slot that is written again

@@ -56,8 +56,26 @@ the run stopped before global or detailed routing.
      - 28,374
      - 4,344
 
+   * - 04 partition signed off (run D)
+     - ``ddm_rx``
+     - e0fbcf0
+     - GDS, ``signoff`` PASS
+     - +41.7 (extracted, propagated)
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 30,212
+     - 3,959
+
+From run 04 on, timing is the sign-off's: extracted parasitics, clocks
+propagated, worst over both modes and all corners.
+
 Records:
 
 * ``01_first_synthesis.rst``: cell counts and the choice of LANES.
 * ``02_first_placement.rst``: both levels placed on their floorplans.
 * ``03_mutants.rst``: mutant survivors and the bench checks that answered them.
+* ``04_partition_routed.rst``: the partition through routing and sign-off,
+  with the grid, stitch, clock-pin and slew fixes that it took.
+
