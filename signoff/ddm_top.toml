@@ -142,3 +142,44 @@ reason = "requests are decoded at least nine ring cycles apart and the four-phas
 module = "ddm_rx_ctrl"
 text   = ["if (sel_valid_q && sel_bank_q == chn_bank_q)"]
 reason = "the framer requests a result bank at least three cycles after the bank's decision reaches the partitions, and a bank is decided again only after its record has been read, so a decision and a request for one bank never arrive in the same cycle"
+
+# ---------------------------------------------------------------------------
+# Crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.core_acknowledge", "u_ring_node.request"]
+reason = "four-phase handshake between the ring node and the register bank, each level through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_ring_reset.meta", "u_ring_reset_core.meta"]
+modes  = ["func"]
+reason = "the ring reset enters a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset.meta", "u_core_reset_ring.meta"]
+modes  = ["func"]
+reason = "the core reset enters a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.access_status", "u_regs.access_rdata"]
+to     = ["u_ring_node.result_replace", "u_ring_node.result_status", "u_ring_node.result_rdata"]
+reason = "held by the register bank from before it raises the acknowledge until the request falls, and taken by the ring node on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.access_write", "u_ring_node.access_wdata", "u_ring_node.access_address"]
+to     = ["u_regs.write", "u_regs.wdata", "u_regs.address"]
+reason = "held by the ring node from before it raises the request until the acknowledge falls, and taken by the register bank on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_rx*.reg_rdata"]
+to     = ["u_regs.access_rdata"]
+reason = "partition read data is registered on clk_core inside the partition and taken on clk_core by the register bank, one domain; the hardened partition is seen only through its view"
