@@ -21,6 +21,7 @@ STAGES = {
     "floorplan": "2_floorplan.odb",
     "gpl":       "3_3_place_gp.odb",
     "place":     "3_place.odb",
+    "final":     "final.odb",
 }
 
 # ---------------------------------------------------------------------------
@@ -105,6 +106,12 @@ def is_physical(master):
     return bool(re.match(r"(TAPCELL|FILLER|DECAP)", master.getName()))
 
 
+# The clock tree stage opens the pin channels to the buffers of hold repair,
+# which it names holdN
+def is_hold_buffer(inst):
+    return bool(re.search(r"(^|/)hold\d+$", inst.getName())) and bool(re.match(r"(BUF|HB)", inst.getMaster().getName()))
+
+
 def signal_pin_side(block, inst):
     """The side of the placed macro that holds all of its signal pins."""
     bbox = box_um(block, inst.getBBox())
@@ -179,25 +186,128 @@ def check_layers(check, block, level, settings):
     check.result(highest == limit_supply, "layers: power grid reaches exactly %s" % limit_supply,
                  "highest %s" % highest)
 
-    high_wires = 0
+
+# ---------------------------------------------------------------------------
+# Routing layers of the final database
+# ---------------------------------------------------------------------------
+
+def metal_level(layer):
+    """Routing level of a metal, or of the metal above a cut."""
+    if layer.getType() == "ROUTING":
+        return layer.getRoutingLevel()
+    if layer.getType() == "CUT" and layer.getUpperLayer() is not None:
+        return layer.getUpperLayer().getRoutingLevel()
+    return None
+
+
+def via_layers(via):
+    return [layer for layer in (via.getBottomLayer(), via.getTopLayer()) if layer is not None]
+
+
+def wire_layers(wire):
+    layers = {}
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        opcode = decoder.next()
+        if opcode == odb.dbWireDecoder.END_DECODE:
+            break
+        found = []
+        if opcode == odb.dbWireDecoder.TECH_VIA:
+            found = via_layers(decoder.getTechVia())
+        elif opcode == odb.dbWireDecoder.VIA:
+            found = via_layers(decoder.getVia())
+        elif decoder.getLayer() is not None:
+            found = [decoder.getLayer()]
+        for layer in found:
+            layers[layer.getName()] = metal_level(layer)
+    return layers
+
+
+def swire_layers(net):
+    layers = {}
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia():
+                via = box.getTechVia() or box.getBlockVia()
+                found = via_layers(via) if via is not None else []
+            else:
+                found = [box.getTechLayer()] if box.getTechLayer() is not None else []
+            for layer in found:
+                layers[layer.getName()] = metal_level(layer)
+    return layers
+
+
+def clock_nets(block):
+    """Nets of the clock trees, traced from the clock ports through buffers,
+    inverters and clock gates."""
+    nets = [net for net in block.getNets() if net.getSigType() == "CLOCK"]
+    nets += [bterm.getNet() for bterm in block.getBTerms() if re.match(r"clk_", bterm.getName())]
+    found = set()
+    while nets:
+        net = nets.pop()
+        if net is None or net.getId() in found:
+            continue
+        found.add(net.getId())
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            pin = iterm.getMTerm().getName()
+            output = None
+            if re.match(r"(BUF|HB|INV|CKINV)", master) and pin == "A":
+                output = inst.findITerm("Y")
+            elif master.startswith("ICG") and pin == "CLK":
+                output = inst.findITerm("GCLK")
+            if output is not None:
+                nets.append(output.getNet())
+    return found
+
+
+def check_routing(check, block, level):
+    limit_signal, limit_supply = limits_top_layers(level)
+    tech = block.getDb().getTech()
+    tops = {"signal": tech.findLayer(limit_signal).getRoutingLevel(),
+            "clock":  tech.findLayer(limit_signal).getRoutingLevel(),
+            "supply": tech.findLayer(limit_supply).getRoutingLevel()}
+    clocks = clock_nets(block)
+
+    routed = {kind: 0 for kind in tops}
+    highest = {kind: 0 for kind in tops}
+    wrong = {kind: [] for kind in tops}
+    unrouted = []
     for net in block.getNets():
         if net.getSigType() in ("POWER", "GROUND"):
+            kind = "supply"
+        elif net.getId() in clocks:
+            kind = "clock"
+        else:
+            kind = "signal"
+        layers = swire_layers(net)
+        if net.getWire() is not None:
+            layers.update(wire_layers(net.getWire()))
+        if not layers:
+            if kind != "supply" and len(net.getITerms()) + len(net.getBTerms()) >= 2:
+                unrouted.append(net.getName())
             continue
-        wire = net.getWire()
-        if wire is None:
+        routed[kind] += 1
+        levels = [value for value in layers.values() if value]
+        highest[kind] = max([highest[kind]] + levels)
+        off = sorted(name for name, value in layers.items() if not value or value > tops[kind])
+        if off:
+            wrong[kind].append("%s (%s)" % (net.getName(), " ".join(off)))
+
+    for kind, limit in (("signal", limit_signal), ("clock", limit_signal), ("supply", limit_supply)):
+        if routed[kind] == 0:
+            check.result(False, "routing: %s nets only on M1 to %s" % (kind, limit), "no routed %s net found" % kind)
             continue
-        decoder = odb.dbWireDecoder()
-        decoder.begin(wire)
-        while True:
-            opcode = decoder.next()
-            if opcode == odb.dbWireDecoder.END_DECODE:
-                break
-            layer = decoder.getLayer()
-            if layer is not None and re.match(r"M\d$", layer.getName()) \
-                    and layer_number(layer.getName()) > layer_number(limit_signal):
-                high_wires += 1
-                break
-    check.result(high_wires == 0, "layers: no signal wire above %s" % limit_signal, "%d nets" % high_wires)
+        detail = "%d routed nets, highest M%d" % (routed[kind], highest[kind])
+        if wrong[kind]:
+            detail += ", %d off their layers, such as %s" % (len(wrong[kind]), ", ".join(wrong[kind][:3]))
+        check.result(not wrong[kind], "routing: %s nets only on M1 to %s" % (kind, limit), detail)
+    check.result(not unrouted, "routing: every signal and clock net with two or more pins carries a wire",
+                 "%d without, such as %s" % (len(unrouted), ", ".join(unrouted[:5])) if unrouted else "")
 
 
 def clock_port(iterm):
@@ -315,7 +425,7 @@ def check_chains(check, block, level, partition_lengths):
 # Partition
 # ---------------------------------------------------------------------------
 
-def check_rx(check, block, floorplan_block, legalized):
+def check_rx(check, block, floorplan_block, legalized, routed):
     # Utilization at the floorplan, cells, taps and memories over the core
     core = floorplan_block.getCoreArea()
     core_area = microns(floorplan_block, core.dx()) * microns(floorplan_block, core.dy())
@@ -370,15 +480,24 @@ def check_rx(check, block, floorplan_block, legalized):
         check.result(bool(channel), "memory %s: %.0f um keep-out in front of the pins" % (name, CHANNEL_MIN))
         if channel and legalized:
             region = channel[0]
-            inside = 0
+            inside = []
+            buffers = 0
             for cell in block.getInsts():
                 master = cell.getMaster()
                 if master.isBlock() or is_physical(master) or not cell.isPlaced():
                     continue
                 cell_box = box_um(block, cell.getBBox())
                 if cell_box[0] < region[2] and cell_box[2] > region[0] and cell_box[1] < region[3] and cell_box[3] > region[1]:
-                    inside += 1
-            check.result(inside == 0, "memory %s: keep-out free of logic" % name, "%d cells inside" % inside)
+                    if routed and is_hold_buffer(cell):
+                        buffers += 1
+                    else:
+                        inside.append("%s (%s)" % (cell.getName(), master.getName()))
+            if routed:
+                check.result(not inside, "memory %s: keep-out free of logic but hold buffers" % name,
+                             "%d hold buffers, %d other cells%s" % (buffers, len(inside),
+                                                                   (", such as " + ", ".join(inside[:3])) if inside else ""))
+            else:
+                check.result(not inside, "memory %s: keep-out free of logic" % name, "%d cells inside" % len(inside))
 
     # Pins, all on the spine-facing edge
     terms = [bterm for bterm in block.getBTerms() if bterm.getSigType() not in ("POWER", "GROUND")]
@@ -504,17 +623,21 @@ def run(args):
 
     db, block = read_block(path)
     check_layers(check, block, args.level, settings)
+    if args.stage == "final":
+        check_routing(check, block, args.level)
     if args.level == "ddm_rx":
         floorplan_path = os.path.join(build, STAGES["floorplan"])
-        floorplan_db, floorplan_block = read_block(floorplan_path) if not args.odb else (db, block)
-        legalized = args.stage == "place"
+        floorplan_db, floorplan_block = read_block(floorplan_path) \
+            if not args.odb or args.stage == "final" else (db, block)
+        legalized = args.stage in ("place", "final")
         if not legalized:
             print("note: cells are not legalized at this stage, so the keep-outs are not checked for logic")
-        check_rx(check, block, floorplan_block, legalized)
+        check_rx(check, block, floorplan_block, legalized, args.stage == "final")
         check_chains(check, block, args.level, {})
     else:
         check_top(check, block)
-        rx_db, rx_block = read_block(os.path.join(PROJECT, "build", "ddm_rx", STAGES["place"]))
+        rx_stage = "final" if args.stage == "final" else "place"
+        rx_db, rx_block = read_block(os.path.join(PROJECT, "build", "ddm_rx", STAGES[rx_stage]))
         rx_lengths = check_chains(Checker(quiet=True), rx_block, "ddm_rx", {})
         check_chains(check, block, args.level, rx_lengths)
 
