@@ -281,6 +281,14 @@ signoff: rx-final rx-abstract top-final
 	signoff run signoff/ddm_rx.toml  -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/ddm_top.toml -j $(SIGNOFF_JOBS) || status=1; \
 	scripts/flat_timing.sh || status=1; \
+	scripts/scan_shift.sh ddm_rx || status=1; \
+	SCAN_SIMULATOR=verilator scripts/scan_shift.sh ddm_top || status=1; \
+	scripts/decision_latency.sh || status=1; \
+	scripts/reset_4state.sh || status=1; \
+	python3 scripts/check_vt_share.py || status=1; \
+	python3 scripts/correlation.py || status=1; \
+	python3 scripts/check_floorplan.py --level ddm_rx --stage final || status=1; \
+	python3 scripts/check_floorplan.py --level ddm_top --stage final || status=1; \
 	exit $$status
 
 # ---------------------------------------------------------------------------

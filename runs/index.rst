@@ -68,6 +68,18 @@ the run stopped before global or detailed routing.
      - 30,212
      - 3,959
 
+   * - 05 top first full pass
+     - ``ddm_top``
+     - e0fbcf0
+     - GDS, ``signoff`` FAIL
+     - -92.4 (extracted, propagated)
+     - --
+     - -81.7
+     - 0
+     - 0
+     - 35,322
+     - --
+
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
 
@@ -78,4 +90,6 @@ Records:
 * ``03_mutants.rst``: mutant survivors and the bench checks that answered them.
 * ``04_partition_routed.rst``: the partition through routing and sign-off,
   with the grid, stitch, clock-pin and slew fixes that it took.
+* ``05_top_routed.rst``: the top's first pass through routing and sign-off,
+  with its misses.
 
