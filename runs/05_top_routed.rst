@@ -153,14 +153,16 @@ run and are not quoted here.
      - ``ddm_top`` pass; ``ddm_rx`` fail, 14 cells other than hold buffers
        in the result memories' pin channels
    * - ``scripts/scan_shift.sh ddm_top``
-     - the trace through the routed top and partition netlists found all 40
-       chains with the lengths of the flow's reports (32 of 477 or 478
-       through partitions, 7 of 644, one of 290 on ``clk_ring``)
+     - pass: the trace through the routed top and partition netlists found
+       all 40 chains with the lengths of the flow's reports (32 of 477 or
+       478 through partitions, 7 of 644, one of 290 on ``clk_ring``), and
+       the Verilator run flushed 0011 through every chain with no wrong bit
+       (review finding R10)
 
 5.5 Not checked
 ===============
 
-The scan shift simulation of the routed top had not finished when this
-record was written; the placed top passed it (all 40 chains). The cause of
+The scan shift of the routed top ran in Verilator, which has two states, so
+an unknown value would not show there. The cause of
 the top's IR drop, the global-route clock figure of 5.1 and the 72 endpoints
 of the correlation check were not examined.

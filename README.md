@@ -41,7 +41,7 @@ The following table compares the targets with what has been measured.
 | Bench on RTL | every run passes | 12 of 12 (`ddm_top_tb`), 4 of 4 (`ddm_rx_tb`) | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels, with argued exclusions | `signoff run --only coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | `ddm_top` 29 and 17, `ddm_rx` 30 and 19 | runs/03_mutants.rst |
-| Scan shift | every chain flushes 0011 | all 4 partition chains on the routed netlist; all 40 top chains traced through the partitions on the routed netlists, simulation in runs/05 | `scripts/scan_shift.sh` |
+| Scan shift | every chain flushes 0011 | all 4 partition chains on the routed netlist; all 40 top chains on the routed netlists (Verilator) | `scripts/scan_shift.sh` |
 | Flat timing | met in every mode and corner | fails: setup -91.2 ps, hold -80.0 ps (func), hold -80.0 ps (shift) | `scripts/flat_timing.sh` |
 | Correlation figures | 10% on 90% of nets, GRT WNS within its margin | capacitance fails (27.1% and 40.9% of nets within 10%); WNS gap passes at both levels, 72 top endpoints that met the margin fail extracted | `scripts/correlation.py` |
 | DRC, LVS | clean | `ddm_rx` clean; `ddm_top` LVS clean, DRC in runs/05 | runs/04 and 05 |
