@@ -125,9 +125,22 @@ lvs and rtl. It failed the following.
      - no ``[[crossing]]`` entries yet; added after this run, and
        ``--only crossings`` then passed 8 of 8
 
-The DRC, mutants and levels checks had not finished when this record was
-written. Their results are in ``build/signoff/ddm_top/report.json`` of that
-run and are not quoted here.
+DRC passed with no marker outside the rules that stock blocks break
+(194,233 such markers, not judged), and so did mutants (29 of 30, 17 of 20),
+levels (the partition's run D passed on the same GDS) and the throughput
+goal. The run's last lines:
+
+.. code-block:: text
+
+   figures: bench_cell_cycles=8192 bench_lanes=2 synth_cells=27611 die_area_um2=1.2615e+05
+   core_area_um2=1.2452e+05 cell_area_um2=4950.5 wire_length_um=4.4858e+05 power_mw=416.17
+   period_ns=0.909 setup_slack_ns=-0.092366 hold_slack_ns=-0.081688 timed_endpoints=21296
+   exceptions=14 excepted_endpoints=508 max_delays_ns=0.909 lane_cycles_per_cell=16384
+   SIGNOFF FAIL ddm_top (not signed off): 23 passed; failed: gatesim, crossings, ir, slack, clocks, electrical
+
+Both levels together count 219,970 cells (``all_levels_cells``), against
+the 241,000 of the estimate. The top's clock skew is 238.9 ps and its mean
+latency 389.7 ps at the slow corner.
 
 5.4 Project checks on the routed layouts
 ========================================

@@ -11,3 +11,19 @@ ddm_rx,setup_slack_ns,0.041666
 ddm_rx,synth_cells,29083
 ddm_rx,timed_endpoints,8652
 ddm_rx,wire_length_um,117300
+ddm_top,bench_cell_cycles,8192
+ddm_top,bench_lanes,2
+ddm_top,cell_area_um2,4950.49
+ddm_top,core_area_um2,124516
+ddm_top,die_area_um2,126147
+ddm_top,excepted_endpoints,508
+ddm_top,exceptions,14
+ddm_top,hold_slack_ns,-0.081688
+ddm_top,lane_cycles_per_cell,16384
+ddm_top,max_delays_ns,0.909
+ddm_top,period_ns,0.909
+ddm_top,power_mw,416.175
+ddm_top,setup_slack_ns,-0.092366
+ddm_top,synth_cells,27611
+ddm_top,timed_endpoints,21296
+ddm_top,wire_length_um,448577
