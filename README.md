@@ -44,7 +44,7 @@ The following table compares the targets with what has been measured.
 | Scan shift | every chain flushes 0011 | all 4 partition chains on the routed netlist; all 40 top chains on the routed netlists (Verilator) | `scripts/scan_shift.sh` |
 | Flat timing | met in every mode and corner | fails: setup -91.2 ps, hold -80.0 ps (func), hold -80.0 ps (shift) | `scripts/flat_timing.sh` |
 | Correlation figures | 10% on 90% of nets, GRT WNS within its margin | capacitance fails (27.1% and 40.9% of nets within 10%); WNS gap passes at both levels, 72 top endpoints that met the margin fail extracted | `scripts/correlation.py` |
-| DRC, LVS | clean | `ddm_rx` clean; both levels clean (`ddm_top` 194,233 stock-rule markers, not judged) | runs/04 and 05 |
+| DRC, LVS | clean | clean at both levels (`ddm_top` has 194,233 markers of rules that stock blocks break, not judged) | runs/04 and 05 |
 
 ## Layout of the repository
 
