@@ -4,6 +4,7 @@ cells = 56000
 
 [limits]
 ir_drop_pct = 1.0
+size_ratio = 1.0
 
 [routing]
 top_layer = "M6"
@@ -23,3 +24,7 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+max = 12400

@@ -4,6 +4,7 @@ cells = 34000
 
 [limits]
 ir_drop_pct = 2.0
+size_ratio = 1.0
 
 [routing]
 top_layer = "M7"
@@ -52,3 +53,7 @@ output_ns = [0.0, 4.0]
 figure = "lane_cycles_per_cell"
 value = "bench_cell_cycles * bench_lanes"
 max = 16384
+
+[[goal]]
+figure = "die_area_um2"
+max = 127600
