@@ -198,8 +198,16 @@ module ddm_rx_ctrl
     end
   end
 
+  // The state before the first reset is arbitrary, and at the top the
+  // partition's reset arrives some cycles after power-up, so the check
+  // starts once a reset has been seen
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && go_valid_q)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n && go_valid_q)
       assert (!(queued && !cell_last))
         else $error("third start while two cells are held");
   end
