@@ -230,6 +230,10 @@ def main():
     parser.add_argument("--reroute", action="store_true",
                         help="route the global-routed database again in place of reading its stored routes")
     parser.add_argument("--rules", default=RCX_RULES, help="OpenRCX rules of the slow corner")
+    parser.add_argument("--rc", default=os.path.join(PROJECT, "build", "tech", "rc.tcl"),
+                        help="estimation RC of the global-route session")
+    parser.add_argument("--partition-lib", default=os.path.join(PROJECT, "build", "ddm_rx", "abstract", "ddm_rx_slow.lib"),
+                        help="partition timing view at the top")
     parser.add_argument("--out", help="work folder (default build/checks/LEVEL/correlation)")
     parser.add_argument("--reuse", action="store_true", help="compare the files of an earlier run again")
     parser.add_argument("--tolerance", type=float, default=CAP_TOLERANCE, help="capacitance deviation, as a fraction")
@@ -255,15 +259,20 @@ def main():
     try:
         margin = args.margin if args.margin is not None else setup_margin("global_route")
         if not args.reuse:
-            for path in (grt_odb, final_odb, args.route_settings, args.rules):
+            views = [args.partition_lib] if args.level == "ddm_top" else []
+            for path in [grt_odb, final_odb, args.route_settings, args.rules, args.rc] + views:
                 if not os.path.exists(path):
                     raise FileNotFoundError("%s does not exist" % path)
             for name in ("grt.spef", "rcx.spef", "lengths.txt", "grt_slack.txt", "rcx_slack.txt"):
                 if os.path.exists(os.path.join(out_dir, name)):
                     os.remove(os.path.join(out_dir, name))
+            partition_lib = os.path.abspath(args.partition_lib)
             run_tcl(args.level, "grt", grt_odb, out_dir, {"ROUTE_SETTINGS": os.path.abspath(args.route_settings),
-                                                          "REROUTE": "1" if args.reroute else "0"})
-            run_tcl(args.level, "rcx", final_odb, out_dir, {"RCX_RULES": os.path.abspath(args.rules)})
+                                                          "REROUTE": "1" if args.reroute else "0",
+                                                          "RC_TCL": os.path.abspath(args.rc),
+                                                          "PARTITION_LIB": partition_lib})
+            run_tcl(args.level, "rcx", final_odb, out_dir, {"RCX_RULES": os.path.abspath(args.rules),
+                                                            "PARTITION_LIB": partition_lib})
             run_lengths(final_odb, out_dir)
         cap_passed = capacitance(out_dir, args.tolerance, args.share)
         slack_passed = slack(out_dir, margin)

@@ -21,7 +21,7 @@ foreach lib $cell_libs(slow) {
   read_liberty $lib
 }
 if {$level eq "ddm_top"} {
-  read_liberty $project_dir/build/ddm_rx/abstract/ddm_rx_slow.lib
+  read_liberty $::env(PARTITION_LIB)
 } else {
   foreach lib $macro_libs {
     read_liberty $lib
@@ -38,7 +38,7 @@ set_propagated_clock [all_clocks]
 # ---------------------------------------------------------------------------
 
 if {$session eq "grt"} {
-  source $project_dir/build/tech/rc.tcl
+  source $::env(RC_TCL)
   source $::env(ROUTE_SETTINGS)
 
   # The stage database keeps the flow's global routes as guides, which

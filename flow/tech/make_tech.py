@@ -26,6 +26,21 @@ PIN_LAYERS     = {"ddm_rx": ("M4", "M5"), "ddm_top": ("M4", "M5")}
 SUPPLY_LAYERS  = {"ddm_rx": ("M1", "M6"), "ddm_top": ("M1", "M9")}
 CLOCK_RC_LAYER = "M5"
 
+# Estimation environment of each level. Routing share is the part of a
+# layer's tracks taken by signal wires, which sets the same-layer neighbours
+# and the cover seen by the layers above and below. Supply cover is the
+# part of the area under the level's own straps and rails. The shares are
+# those at which each layer meets OpenRCX on the routed level's long nets,
+# well above the global router's mean usage where wires run in bundles.
+ROUTE_SHARE = {
+    "ddm_rx":  {"M1": 0.0, "M2": 0.21, "M3": 0.43, "M4": 0.18, "M5": 0.06, "M6": 0.09, "M7": 0.0, "M8": 0.0, "M9": 0.0},
+    "ddm_top": {"M1": 0.0, "M2": 0.20, "M3": 0.45, "M4": 0.73, "M5": 0.27, "M6": 0.64, "M7": 0.20, "M8": 0.0, "M9": 0.0},
+}
+SUPPLY_COVER = {
+    "ddm_rx":  {"M1": 0.07, "M2": 0.07, "M5": 0.11, "M6": 0.21},
+    "ddm_top": {"M1": 0.07, "M2": 0.07, "M5": 0.04, "M6": 0.11, "M7": 0.11, "M8": 0.16, "M9": 0.16},
+}
+
 # Stage margins in ps, setup then hold
 MARGINS = {
     "place":         (45, None),
@@ -90,26 +105,103 @@ def liberty_cells(path):
     return cells
 
 
-def layer_rc(set_rc_text):
-    layers = {}
-    for match in re.finditer(r"set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", set_rc_text):
-        layers[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+def via_and_wire_rc(set_rc_text):
     vias = {}
     for match in re.finditer(r"set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)", set_rc_text):
         vias[match.group(1)] = float(match.group(2))
     signal = re.search(r"set_wire_rc\s+-signal\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)", set_rc_text)
-    if not layers or not signal:
-        sys.exit("make_tech: no layer RC found in the platform's setRC.tcl")
-    return layers, vias, (float(signal.group(1)), float(signal.group(2)))
+    if not vias or not signal:
+        sys.exit("make_tech: no via or wire RC found in the platform's setRC.tcl")
+    return vias, (float(signal.group(1)), float(signal.group(2)))
 
 
-def rules_resistance(rules_text, layer_number):
-    # First entry of the RESOVER 0 table is the sheet value at the minimum width
-    match = re.search(r"^Metal %d RESOVER 0\s*\nDIST count \d+ width \S+\s*\n(\S+) (\S+) (\S+) (\S+)" % layer_number,
-                      rules_text, re.M)
-    if not match:
-        sys.exit("make_tech: no resistance for M%d in the extraction rules" % layer_number)
-    return float(match.group(4))
+def lef_tracks(lef_text):
+    """Track pitch and minimum width of every routing layer, in um."""
+    tracks = {}
+    for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1", lef_text, re.M | re.S):
+        body = match.group(2)
+        pitch = re.search(r"^\s*PITCH ([\d.]+)(?: ([\d.]+))?\s*;", body, re.M)
+        width = re.search(r"^\s*WIDTH ([\d.]+)\s*;", body, re.M)
+        if re.search(r"TYPE ROUTING", body) and pitch and width:
+            tracks[match.group(1)] = (min(float(value) for value in pitch.groups() if value), float(width.group(1)))
+    if not tracks:
+        sys.exit("make_tech: no routing layer in the technology LEF")
+    return tracks
+
+
+def rules_tables(rules_text):
+    """Capacitance tables and sheet resistance of the OpenRCX rules."""
+    tables = {}
+    resistance = {}
+    pattern = re.compile(r"^Metal (\d+) (RESOVER|OVER|UNDER) (\d+)(?: UNDER (\d+))?\s*\n"
+                         r"DIST count \d+ width (\S+)\s*\n((?:[-+.\deE ]+\n)*)END DIST", re.M)
+    for match in pattern.finditer(rules_text):
+        metal, kind, first, second, width, body = match.groups()
+        rows = [tuple(float(value) for value in line.split()) for line in body.splitlines() if line.strip()]
+        if not rows:
+            continue
+        metal = int(metal)
+        if kind == "RESOVER":
+            if first == "0":
+                resistance[metal] = rows[0][3]
+            continue
+        if kind == "UNDER":
+            below, above = 0, int(first)
+        else:
+            below, above = int(first), int(second) if second else None
+        tables[(metal, below, above)] = (float(width), rows)
+    if not tables or not resistance:
+        sys.exit("make_tech: no capacitance tables in the extraction rules")
+    return tables, resistance
+
+
+def side_capacitance(rows, spacing):
+    # Coupling plus fringe of one side, linear between the table rows
+    if spacing <= rows[0][0]:
+        return rows[0][1] + rows[0][2]
+    for low, high in zip(rows, rows[1:]):
+        if spacing <= high[0]:
+            weight = (spacing - low[0]) / (high[0] - low[0])
+            return (1 - weight) * (low[1] + low[2]) + weight * (high[1] + high[2])
+    return rows[-1][1] + rows[-1][2]
+
+
+def covered(shares, layers):
+    """Chance of each nearest layer being the first one covered, in order."""
+    chances = []
+    left = 1.0
+    for layer in layers:
+        chances.append((layer, left * shares[layer]))
+        left *= 1 - shares[layer]
+    return chances, left
+
+
+def layer_capacitance(tables, metal, pitch, shares, coverage, top_metal):
+    """Expected capacitance in fF/um of a minimum-width wire on a metal."""
+    below, substrate = covered(coverage, range(metal - 1, 0, -1))
+    above, open_sky = covered(coverage, range(metal + 1, top_metal + 1))
+    share = shares[metal]
+    total = 0.0
+    for lower, lower_chance in below + [(0, substrate)]:
+        for upper, upper_chance in above + [(None, open_sky)]:
+            chance = lower_chance * upper_chance
+            if chance == 0:
+                continue
+            key = (metal, lower, upper)
+            if key not in tables:
+                sys.exit("make_tech: no OpenRCX table for M%d over %s under %s" % (metal, lower, upper))
+            width, rows = tables[key]
+            # Nearest neighbour k tracks away, each track taken with the share
+            side = 0.0
+            left = 1.0
+            track = 1
+            while track * pitch - width <= rows[-1][0]:
+                side += left * share * side_capacitance(rows, track * pitch - width)
+                left *= 1 - share
+                track += 1
+            side += left * side_capacitance(rows, 1e9)
+            total += chance * 2 * side
+    return total * 1e3
 
 
 # ---------------------------------------------------------------------------
@@ -224,12 +316,22 @@ def main():
             sys.exit("make_tech: cell %s is not in the platform's libraries" % name)
 
     # Wire parasitics
-    layers, vias, signal_rc = layer_rc(read_text(make_value(config, "SET_RC_TCL").replace("$(PLATFORM_DIR)", platform)))
-    rules = read_text(os.path.join(platform, os.path.basename(make_value(config, "RCX_RULES"))))
-    for number in (8, 9):
-        name = "M%d" % number
-        if name not in layers:
-            layers[name] = (rules_resistance(rules, number), None)
+    vias, signal_rc = via_and_wire_rc(read_text(make_value(config, "SET_RC_TCL").replace("$(PLATFORM_DIR)", platform)))
+    tables, sheet = rules_tables(read_text(os.path.join(platform, os.path.basename(make_value(config, "RCX_RULES")))))
+    tracks = lef_tracks(read_text(tech_lef))
+    metals = sorted((name for name in tracks if re.match(r"M\d+$", name)), key=lambda layer: int(layer[1:]))
+    layer_values = {}
+    for level, route_share in ROUTE_SHARE.items():
+        shares = {int(name[1:]): route_share[name] for name in metals}
+        cover = {int(name[1:]): min(1.0, route_share[name] * tracks[name][1] / tracks[name][0]
+                                    + SUPPLY_COVER[level].get(name, 0.0)) for name in metals}
+        layer_values[level] = {}
+        for name in metals:
+            number = int(name[1:])
+            if number not in sheet:
+                sys.exit("make_tech: no resistance for %s in the extraction rules" % name)
+            layer_values[level][name] = (sheet[number], layer_capacitance(tables, number, tracks[name][0], shares,
+                                                                          cover, int(metals[-1][1:])))
 
     # settings.tcl
     text = ruled("settings.tcl\n# ASAP7 views, cell lists, layers and stage margins")
@@ -271,13 +373,12 @@ def main():
 
     # rc.tcl
     text = ruled("rc.tcl\n# Wire resistance and capacitance for estimation")
-    text += "\n# Layers\n"
-    for name in sorted(layers, key=lambda layer: int(layer[1:])):
-        resistance, capacitance = layers[name]
-        if capacitance is None:
-            text += "set_layer_rc -layer %-3s -resistance %.5E\n" % (name, resistance)
-        else:
-            text += "set_layer_rc -layer %-3s -resistance %.5E -capacitance %.5E\n" % (name, resistance, capacitance)
+    for level in ROUTE_SHARE:
+        text += "\n# Layers, %s\n" % level
+        text += "if {$level eq \"%s\"} {\n" % level
+        for name in metals:
+            text += "  set_layer_rc -layer %-3s -resistance %.5E -capacitance %.5E\n" % ((name,) + layer_values[level][name])
+        text += "}\n"
     text += "\n# Vias\n"
     for name in sorted(vias):
         text += "set_layer_rc -via %-3s -resistance %.3E\n" % (name, vias[name])
