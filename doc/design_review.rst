@@ -149,3 +149,102 @@ it. Bench runs are named as ``bench +plusargs``.
      - ``rec_first`` marks beat 0, and a beat with ``rec_first`` discards an
        unfinished record.
      - ``ddm_top_tb +test=core_reset`` (reset after the sink took beats 0 to 2, with a sink that is not reset)
+
+2. Top clock structure and power grid
+=====================================
+
+The top's clock structure (specification 7.3) and power grid (6.2 and 6.3)
+replaced the stock tree and the first grid after the first full pass. They
+were reviewed before their first judged run, from the requirements and those
+sections alone, in the same way as the plan. Each finding below gives the
+failing case, its severity, the fix, and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The tree's coordinates did not match the outline of 6.2, which still
+       gave the first estimate (500 x 250 um, 115 x 105 um partitions). On
+       that outline the trunk at x = 241.3 um would run inside a north
+       partition, and the root would stand above the die.
+     - medium
+     - 6.2 gives the outline as built (482.584 x 261.400 um). The script
+       finds the pins, taps and spine centre by query from the placed
+       partitions, and the trunk runs in the centre channel.
+     - ``flow/scripts/clock_top.tcl`` log of the tree stage (runs/06_top_closure.rst)
+   * - C2
+     - A delay line of buffers shrinks more from slow to fast than a tree
+       with long wires, so groups balanced at slow arrive apart at fast
+       (about 14 ps if wire is a fifth of the partition's latency).
+     - medium
+     - The tree stage reports every group's mean at both corners after the
+       lines are set, and hold repair after the tree sees both corners.
+     - tree stage log and the ``clocks`` check of the top's sign-off run (runs/06_top_closure.rst)
+   * - C3
+     - A cube port register at the north end of a channel has about 180 um
+       more clock wire than a spine register of its group, about 80 ps later
+       at slow, past the 45.5 ps allowed.
+     - medium
+     - Registers are grouped by spine segment and by region (spine, north,
+       south), each group with its own driver at the centre of its pins, its
+       own leaf tree and its own delay line.
+     - tree stage log and the ``clocks`` check (runs/06_top_closure.rst)
+   * - C4
+     - Hold from a partition output to a top register at fast needs the top
+       register's hold time, the derate on the top branch and the register's
+       offset from its group mean, 10 to 16 ps that the partition's own check
+       does not see.
+     - medium
+     - Hold is repaired at the top against the partition's timing view after
+       the tree and after global routing, and by the post-route ECO.
+     - ``slack`` check of the top's sign-off run and ``scripts/flat_timing.sh``
+   * - C5
+     - Paths between a partition and a top register in another column share
+       the tree only down to the spine centre, so derating costs about 11 ps
+       of setup at slow and 8 ps of hold at fast, which neither level sees
+       alone.
+     - medium
+     - Stated in 7.3. The top's repair and sign-off time these paths through
+       the partition views, and flat timing times them through the netlists.
+     - ``slack`` check of the top's sign-off run and ``scripts/flat_timing.sh``
+   * - C6
+     - 7.3 claimed that the stage margins cover 17 ps of derating. They do not
+       (0 ps of setup and 6 ps of hold after detailed routing), and each level
+       already derates its own branch.
+     - low
+     - The sentence was replaced by the derivation of C4 and C5.
+     - specification 7.3
+   * - C7
+     - A 16 um square bump on M9 is wider than the deck's 2 um M9 limit and
+       would short straps of both rails.
+     - medium
+     - The pad is taken above M9, joined through V9 only to its own rail's
+       straps, and the IR run is fed along those landings.
+     - ``flow/scripts/power_sources.tcl``, ``ir`` check of the top's sign-off run
+   * - C8
+     - The 2% share was given as 14 mV, that is at 0.7 V. At 0.63 V it would
+       be 12.6 mV.
+     - low
+     - The IR run uses the nominal 0.7 V supply with typical power, which 6.3
+       now states. The grid's own estimate meets either figure.
+     - specification 6.3
+   * - C9
+     - The spreading drop was given as 0.1 ohm and 1.3 mV. A 16 um pad into a
+       50 x 50 um share of the mesh meets about 0.15 ohm, or 1.8 mV.
+     - low
+     - 6.3 corrected. The grid needs no change.
+     - specification 6.3
+   * - C10
+     - The port budgets count from the mean arrival of the top's registers,
+       which is not stated for integration. Counted from the pin, the cube
+       ready path would miss.
+     - low
+     - 7.3 says so, and the integration notes give the latency for each
+       corner.
+     - ``doc/integration.rst``

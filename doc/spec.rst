@@ -405,6 +405,98 @@ previous beat. When beat 7 has been taken, the result bank is free. The
 accumulator closes the frame after the last beat of the ``LAST_RANGE`` record
 or when a marker reaches it.
 
+4.5 Size
+--------
+
+The top's size is set by its registers and by the accumulator's datapath,
+and it has no sizing parameter of its own. The statement of work estimated
+about 17,000 cells. The synthesized top (``make top-synth`` on the RTL
+frozen at e9637e9) has 27,611 cells, counted by unit in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Flip-flops
+     - Clock gates
+     - Other cells
+     - Total
+     - What sets it
+   * - ``ddm_phase_acc``
+     - 1,422
+     - 1
+     - 9,923
+     - 11,346
+     - one 24 x 25 multiplier with an eight-term 48-bit carry-save tree,
+       and the 62-bit I and Q totals of 4 transmitters
+   * - ``ddm_cube_port``
+     - 872
+     - 0
+     - 2,982
+     - 3,854
+     - the 256-bit pin register and the two-entry skid buffer
+   * - ``ddm_selector``
+     - 673
+     - 0
+     - 2,410
+     - 3,083
+     - eight 48-bit energies, their 51-bit sum and the running best
+   * - ``ddm_regs``
+     - 226
+     - 0
+     - 2,429
+     - 2,655
+     - register file, address decode and the partition bus
+   * - ``ddm_rec_port``
+     - 486
+     - 0
+     - 1,334
+     - 1,820
+     - the record beat register and its skid entry
+   * - ``ddm_framer``
+     - 333
+     - 0
+     - 1,477
+     - 1,810
+     - channel reads of eight partitions and the beat assembly
+   * - ``ddm_sequencer``
+     - 217
+     - 0
+     - 1,101
+     - 1,318
+     - bank state and the range index of each cell in flight
+   * - ``ddm_ring_node``
+     - 293
+     - 0
+     - 768
+     - 1,061
+     - the packet line and the crossing to ``clk_core``
+   * - ``ddm_cube_fanout``
+     - 266
+     - 0
+     - 337
+     - 603
+     - the second register stage of the samples
+   * - reset synchronizers and glue
+     - 10
+     - 0
+     - 51
+     - 61
+     -
+   * - total
+     - 4,798
+     - 1
+     - 22,812
+     - 27,611
+     -
+
+The planned size of the top is therefore about 27,600 synthesized cells.
+The clock tree, scan buffers and timing repair add to it, so the routed top
+counts more (35,322 cells in run 05). The partition's planned size stays at
+the statement of work's 28,000, which it meets at LANES = 2 (28,320 placed
+in run 02).
+
 5. Clocks, resets and modes
 ===========================
 
@@ -542,32 +634,183 @@ and 5 um north and south strips. The top routes signals on M1 to M7, and its
 grid uses M8 and M9 over everything, with M7 straps at most 20 um apart
 landing on the partition grid.
 
-Column positions are snapped to the 0.048 um pin pitch, so channels are
-9.978 um. The top grid has M7 straps at a 10 um pitch, and M8 and M9 straps
-1.6 um wide at a 20 um pitch, with its supply pins on M9. The cube controls,
+As built, the partition is 110.646 x 110.700 um and the die 482.584 x
+261.400 um. Column positions are snapped to the 0.048 um pin pitch, so the
+columns start at x = 5.040, 125.664, 246.288 and 366.912 um and the channels
+are 9.978 um. The south row spans y = 5.0 to 115.7 um, the spine 115.7 to
+145.7 um and the north row 145.7 to 256.4 um. The top grid is sized in 6.3,
+with its supply pins on M9. The cube controls,
 ``clk_core`` and ``rst_core_n`` lie within 20 um of the north centre, the
 record pins within 80 um of the south centre, and the ring and scan pins on
 the west and east edges within 15 um of the spine.
 
-6.3 IR-drop budget
-------------------
+6.3 Power grid and IR drop
+--------------------------
 
 The 3% static drop budget is split as 1% inside a partition and 2% at the
 top. The partition's run is fed only at the landing points of the top's M7
-straps. The top's run is fed on its M9 straps at a bump pitch of 50 um for
-each rail. The memories count 3.0 mW per 256 x 64, 2.0 mW per 128 x 64 and
-1.0 mW per 64 x 28.
+straps. The top's run is fed at its bumps, which stand at a pitch of 50 um
+for each rail, the VSS bumps offset by half a pitch from the VDD bumps. Each
+bump is taken as a 16 um square pad above M9, joined through V9 only to the
+M9 straps of its own rail beneath it, and the run is fed along those
+landings. The memories count 3.0 mW per 256 x 64, 2.0 mW per
+128 x 64 and 1.0 mW per 64 x 28.
+
+The top draws 416 mW (run 05), of which the eight partitions take 406 mW,
+so each rail carries 594 mA, about 12 mA per bump and 73 mA per partition.
+The IR run uses the nominal 0.7 V supply and the power of the typical
+corner, so the top's 2% share is 14 mV. The grid is sized from these
+figures as follows.
+
+* M8 and M9 carry power alone. Their straps are 2.0 um wide, the widest
+  that the rules allow, with 1.0 um between a VDD and a VSS strap, so each
+  rail has a strap every 6 um. At 0.40 ohm per square this gives each rail
+  1.2 ohm per square on each of the two layers, against 5.0 with the first
+  grid's 1.6 um straps at a 20 um pitch. Current spreading from a pad into
+  its 50 x 50 um share of such a mesh meets about 0.15 ohm, or 1.8 mV at
+  12 mA. The 1.0 um spacing is the deck's minimum for straps this wide, and
+  every via between them has at least two cuts.
+* M7 straps 0.544 um wide at a 10 um pitch cross every partition's M6
+  supply pins. A partition draws about 6 uA per square micron, so each
+  M7 strap takes about 0.4 mA between two M8 straps 6 um apart, well under
+  a millivolt of drop.
+* In the spine and channels, M5 and M6 straps at a 5.4 um pitch feed the
+  cell rails. The spine's own cells draw about 1 uA per square micron.
+  The M5 straps run to 0.5 um from the partitions. Their offset keeps every
+  strap at least 0.7 um from a partition's clock pin, which needs a free M5
+  track to be reached. With the first grid, the straps stopped 2 um short,
+  and the rails of the seven rows in that band were fed only from the
+  channels, 120 um apart. Those rows dropped 16.5%.
+
+The following table gives the grid at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch per rail
+     - Reach
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um (rails)
+     - spine, channels, edges
+   * - M5
+     - vertical
+     - 0.120 um
+     - 5.4 um
+     - spine, channels, edges
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - spine, channels, edges
+   * - M7
+     - vertical
+     - 0.544 um
+     - 10 um
+     - whole die
+   * - M8
+     - horizontal
+     - 2.0 um
+     - 6 um
+     - whole die
+   * - M9
+     - vertical
+     - 2.0 um
+     - 6 um
+     - whole die
 
 7. Clocking, scan and cells
 ===========================
 
-``clk_core`` enters at the north centre. The top's tree runs along the spine
-to each partition's clock pin at the centre of its spine edge, balanced
-against the partition's own insertion delay. Clock gates with their test
-enable on ``scan_en`` cover the datapath registers of the lanes, rotator,
-energy unit and accumulator. Each gate's enable includes its domain's reset,
-so that a synchronous reset takes effect behind a closed gate. Valid and
-control flip-flops stay on ungated clocks.
+7.1 Clock gates and modes
+-------------------------
+
+``clk_core`` enters at the north centre and ``clk_ring`` at the west edge,
+next to the ring pins. Clock gates with their test enable on ``scan_en``
+cover the datapath registers of the lanes, rotator, energy unit and
+accumulator. Each gate's enable includes its domain's reset, so that a
+synchronous reset takes effect behind a closed gate. Valid and control
+flip-flops stay on ungated clocks. Flow sessions after the tree leave
+``scan_en`` free, so that the shift paths get hold repair together with the
+functional ones.
+
+7.2 Partition tree
+------------------
+
+The partition's tree is built from its clock port, with the clock gates'
+branches below it, and clock wires are estimated on M5. The memories' clock
+pins are taken off the root while the tree is built and are then joined to
+the nearest leaf buffer of the ungated tree. Each memory is then clocked
+together with the registers around it, not on a macro tree of its own. The
+partition's mean insertion delay, measured on the routed partition with its
+extracted parasitics at the slow corner, is the figure that the top is
+balanced against (L\ :sub:`p`, 166.6 ps in run D of
+runs/04_partition_routed.rst).
+
+7.3 Top clock structure
+-----------------------
+
+The top's ``clk_core`` tree is drawn from the floorplan. Every partition's
+clock pin lies at the centre of its spine edge, so the eight pins stand in
+four pairs, one pair above and below the spine at each column centre
+(x = 60.35, 180.97, 301.60 and 422.22 um). The structure has three parts.
+
+* A trunk runs from the root buffer at the north pin (x = 241.3 um, in the
+  centre channel between columns 1 and 2) down that channel to the spine
+  centre (241.3, 130.7), with one repeater halfway.
+* An H-tree in the spine splits at the centre to the quarter points
+  (x = 120.65 and 361.91) and there to the four column taps, with a
+  repeater halfway along each half of the first split. Every tap is
+  about 309 um of wire and six buffers from the root, so the taps match at
+  every corner.
+* Each tap buffer drives its column's two partition clock pins, 15 um away,
+  and the delay lines of the top registers in its segment of the spine.
+
+The top's registers are grouped by the tap whose segment holds them (the
+boundaries are at x = 120.65, 241.3 and 361.91), and within a segment by
+region: the spine, the channels and strip to the north, and those to the
+south. The cube port's registers in the north channels and the record
+port's in the south centre channel thus get leaf trees of their own, which
+keeps every leaf tree compact. Each group has a driver at the centre of its
+clock pins, fed from its tap through a delay line, and a leaf tree built by
+the tree builder. The clock gate of the accumulator forms a group of its
+own, with the gate at the head of its leaf tree. After the leaf trees are
+built, each group's delay line is set at the slow corner so that its mean
+arrival equals the target latency
+
+  L\ :sub:`t` = T\ :sub:`tap` + L\ :sub:`p`,
+
+where T\ :sub:`tap` is the arrival at the tap buffer's output. The top's
+registers and the partitions' registers are then clocked together, so the
+partition ports keep the 50% budgets of 8.1 on both sides, and the port
+registers of the cube, record and scan ports sit within the leaf tree's own
+spread of the mean arrival, against the 45.5 ps (5% of the period) that
+sign-off allows. A delay line is built of buffers alone and shrinks more
+from the slow to the fast corner than a tree with long wires does, so the
+balance is reported at both corners when the lines are set, and the tree
+stage's hold repair takes up what remains at the fast corner.
+
+The branches below a tap are not shared between a partition's registers and
+the top's. Paths between a partition and a top register in another column
+share the tree only down to the spine centre. Derating then costs the
+boundary paths 5% of the unshared latency on each side (about 11 ps of
+setup at the slow corner and 8 ps of hold at the fast corner for paths
+that cross columns). Hold at a boundary also needs the top register's own
+hold time, so the top's hold repair, which sees the partition's timing
+view, works on those paths after the tree and again after global routing.
+
+The port budgets count from the mean arrival of the top's registers, so
+the integration notes give that latency for each corner.
+
+``clk_ring`` clocks about 290 registers at the ring node, next to its pin,
+and keeps the tree builder's own tree.
+
+7.4 Scan
+--------
 
 Scan is full. Every flip-flop is replaced by its scan twin and stitched in
 chains ordered by placement. Chains never mix clock domains, and none is
@@ -578,23 +821,12 @@ stage of a synchronizer, and every scan port has its own buffer. Because the
 ASAP7 scan flip-flop has only an inverted output, each link of a chain
 inverts the shifted data.
 
+7.5 Cells
+---------
+
 LVT is the main flavour and gives the flip-flops and clock buffers. SLVT is
 used only where setup needs it, at most 35% of the cells of each level.
 Synthesis maps to LVT alone, so SLVT cells come only from timing repair.
-
-Each level's tree is built from its clock port, with the clock gates'
-branches below it, and clock wires are estimated on M5. The memories' clock
-pins are taken off the root while the partition's tree is built and are
-then joined to the nearest leaf buffer of the ungated tree. Each memory is
-then clocked together with the registers around it, not on a macro tree of
-its own. At the top, each partition's clock pin joins the tree at the
-ungated buffer whose arrival comes closest to the top's mean register
-latency less the partition's own mean latency, which is measured on the
-routed partition. A buffer's distance from the pin counts against it at
-1 ps per micron.
-
-Flow sessions after the tree leave ``scan_en`` free, so that the shift
-paths get hold repair together with the functional ones.
 
 8. Budgets and margins
 ======================
@@ -632,3 +864,127 @@ hierarchy and the partition alone.
    * - detailed route
      - 0 ps
      - 6 ps
+
+8.3 Wire estimation
+-------------------
+
+Global-route timing and repair estimate every wire from its routed layers,
+with one resistance and one capacitance per micron for each layer and one
+resistance for each via. The values are generated from the OpenRCX rules of
+the installed kit, so that the estimate and the sign-off extraction use the
+same field-solver data.
+
+The resistance of a layer is the sheet value of its RESOVER table at the
+minimum width, which is also the value that OpenRCX applies to every wire of
+that width. Via resistances are the kit's own (17.2 ohm for V1 to V3,
+11.8 ohm for V4 and V5, 8.2 ohm for V6 and V7, 6.3 ohm for V8), which
+OpenRCX reads from the database as well.
+
+The capacitance of a layer is the expected coupling plus fringe of a
+minimum-width wire, with both sides taken from the rules' OVER, UNDER and
+OVER-UNDER tables. The following assumptions are made:
+
+* The wire has the layer's minimum width and runs on the layer's track
+  pitch from the technology LEF.
+* On each side, every track is taken by another wire with the layer's
+  routing share, so the nearest neighbour lies k tracks away with a chance
+  of s(1 - s)^(k - 1). Beyond the last row of a table the wire counts as
+  isolated.
+* The layers above and below are covered by routing at the share times the
+  width over the pitch, plus the level's own straps and rails. The nearest
+  covered layer on each side selects the table, and the substrate or open
+  space when none is covered.
+
+The routing shares below are those at which each layer's estimate meets
+OpenRCX on the long nets of the routed levels. They lie well above the
+global router's mean usage, because signal wires run in bundles through
+the channels and the spine, and the same wire density seen by one level's
+extraction is not seen by the other's, so each level has its own values.
+
+The supply cover of each level is taken from its power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - M1, M2
+     - M5
+     - M6
+     - M7
+     - M8, M9
+   * - ``ddm_rx``
+     - 0.07
+     - 0.11
+     - 0.21
+     - --
+     - --
+   * - ``ddm_top``
+     - 0.07
+     - 0.04
+     - 0.11
+     - 0.11
+     - 0.16
+
+The generated values of the routing layers are listed in the following
+table (resistance in ohm/um, capacitance in fF/um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Resistance
+     - Share ``ddm_rx``
+     - C ``ddm_rx``
+     - Share ``ddm_top``
+     - C ``ddm_top``
+   * - M2
+     - 29.7
+     - 0.21
+     - 0.137
+     - 0.20
+     - 0.148
+   * - M3
+     - 31.3
+     - 0.43
+     - 0.153
+     - 0.45
+     - 0.159
+   * - M4
+     - 18.0
+     - 0.18
+     - 0.133
+     - 0.73
+     - 0.218
+   * - M5
+     - 19.0
+     - 0.06
+     - 0.106
+     - 0.27
+     - 0.161
+   * - M6
+     - 11.9
+     - 0.09
+     - 0.119
+     - 0.64
+     - 0.220
+   * - M7
+     - 12.5
+     - --
+     - --
+     - 0.20
+     - 0.149
+
+Clock nets that drive only registers are routed on the signal layers (M2
+and M3) by the global router, while the clock layers carry the nets between
+tree buffers. Placement-stage estimation of the tree uses the values of M5
+for every clock net.
+
+A per-layer value cannot follow a net's own neighbourhood. On the routed
+levels the extracted capacitance per micron of nets routed almost wholly on
+one layer spans a factor of 1.5 to 2.1 between the 10th and 90th
+percentiles, so isolated nets are estimated high and crowded nets low.
+With the values above, re-estimated on the stored routes of run D of
+runs/04_partition_routed.rst and of run 05, 59.2% of the partition's nets
+and 51.1% of the top's nets longer than 20 um are within 10% of OpenRCX, against the 90% of the
+specification's target. The nets within the middle half of the extracted
+capacitance per micron are within 10% for 82% (partition) and 56% (top).
