@@ -142,7 +142,7 @@ $(BUILD)/$(1)/3_place.sig: $(BUILD)/$(1)/3_4_place_resized.odb $(COMMON) flow/sc
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sig
 	$$(call openroad,$(1),detail_place.tcl,3_5_place_dp)
 
-$(BUILD)/$(1)/4_cts.sig: $(BUILD)/$(1)/3_place.odb $(COMMON) flow/scripts/cts.tcl $(5) FORCE
+$(BUILD)/$(1)/4_cts.sig: $(BUILD)/$(1)/3_place.odb $(COMMON) flow/scripts/cts.tcl $(CTS_EXTRA_$(1)) $(5) FORCE
 	$$(signature)
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sig
 	$$(call openroad,$(1),cts.tcl,4_cts)
@@ -164,6 +164,8 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD
 
 $(BUILD)/$(1)/reports/final_func.rpt: $(BUILD)/$(1)/final.odb flow/scripts/report_final.tcl
 	$$(call openroad,$(1),report_final.tcl,report_final)
+
+$(BUILD)/$(1)/reports/clock_latency.txt: $(BUILD)/$(1)/reports/final_func.rpt ;
 
 # The layout is streamed with the platform's layer map, from a technology
 # file whose LEF paths count from the DEF's folder
@@ -197,6 +199,9 @@ CELL_LEFS    := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef
                 $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 MEMORY_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef \
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+# The top's tree is balanced against the routed partition's latency
+CTS_EXTRA_ddm_top    := flow/scripts/clock_top.tcl $(RX)/reports/clock_latency.txt
+
 KLAYOUT_LEFS_ddm_rx  := $(CELL_LEFS) $(MEMORY_LEFS)
 KLAYOUT_LEFS_ddm_top := $(CELL_LEFS) $(CURDIR)/$(RX)/abstract/ddm_rx.lef
 GDS_EXTRA_ddm_rx     :=
@@ -285,6 +290,7 @@ signoff: rx-final rx-abstract top-final
 	SCAN_SIMULATOR=verilator scripts/scan_shift.sh ddm_top || status=1; \
 	scripts/decision_latency.sh || status=1; \
 	scripts/reset_4state.sh || status=1; \
+	scripts/reset_4state.sh --netlist || status=1; \
 	python3 scripts/check_vt_share.py || status=1; \
 	python3 scripts/correlation.py || status=1; \
 	python3 scripts/check_floorplan.py --level ddm_rx --stage final || status=1; \

@@ -104,6 +104,78 @@ proc load_built_stage {odb {corners {slow fast}}} {
   source $tech_dir/rc.tcl
 }
 
+# ---------------------------------------------------------------------------
+# Memory pin channels
+# ---------------------------------------------------------------------------
+
+# The channels in front of the memory pins hold only the buffers of hold
+# repair (holdN). The legalizer ignores their soft blockages, so any other
+# cell that a tree or repair step leaves there is moved out to the logic
+# side and legalized again.
+proc clear_pin_channels {} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set moved 0
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} {
+        continue
+      }
+      set box  [$blockage getBBox]
+      set side [pin_channel_logic_side $box]
+      foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set type [$master getType]
+        if {![string match "CORE*" $type] || $type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [$inst isFixed]} {
+          continue
+        }
+        if {[regexp {(^|/)hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
+          continue
+        }
+        set cell [$inst getBBox]
+        if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] ||
+            [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} {
+          continue
+        }
+        set west [expr {[$box xMin] - [$master getWidth]}]
+        set east [$box xMax]
+        set x    [expr {$side eq "east" ? $east : $west}]
+        $inst setLocation $x [$cell yMin]
+        incr moved
+      }
+    }
+    if {$moved == 0} {
+      return
+    }
+    puts "Pin channels: $moved cells moved out, round $round"
+    detailed_placement
+  }
+}
+
+# A channel lies against its memory's pin edge, so the logic is on the
+# side away from the memory
+proc pin_channel_logic_side {box} {
+  set block [ord::get_db_block]
+  set reach [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getBBox]
+    if {[$macro yMax] <= [$box yMin] || [$macro yMin] >= [$box yMax]} {
+      continue
+    }
+    set west_gap [expr {[$box xMin] - [$macro xMax]}]
+    set east_gap [expr {[$macro xMin] - [$box xMax]}]
+    if {$west_gap >= 0 && $west_gap <= $reach} {
+      return east
+    }
+    if {$east_gap >= 0 && $east_gap <= $reach} {
+      return west
+    }
+  }
+  error "pin channel at ([$box xMin], [$box yMin]) has no memory beside it"
+}
+
 # Cells added by the stage join the supply nets before the save
 proc save_stage {name} {
   global build_dir

@@ -22,19 +22,15 @@ report_stage_timing 5_1_grt_before_repair
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
+clear_pin_channels
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 
 repair_timing -setup -setup_margin $setup_margin(global_route) -repair_tns 100 -skip_last_gasp
-# At the top, global-route parasitics gave some leaf clock buffers up to
-# 441 ps of delay at the fast corner that the tree's estimate did not show,
-# and hold repair against them ran for 15 minutes without finishing one
-# iteration. The top's hold is repaired after the clock tree only.
-if {$level ne "ddm_top"} {
-  repair_timing -hold -hold_margin $hold_margin(global_route) -allow_setup_violations
-}
+repair_timing -hold -hold_margin $hold_margin(global_route) -allow_setup_violations
 global_route -start_incremental
 detailed_placement
+clear_pin_channels
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
 
 estimate_parasitics -global_routing

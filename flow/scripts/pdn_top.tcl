@@ -16,17 +16,52 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ---------------------------------------------------------------------------
 
+# A partition's clock pin on M5 needs a free track in front of it, so the
+# spine's M5 straps take the offset that leaves the most room beside every
+# partition clock pin
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set core_x [[$block getCoreArea] xMin]
+set strap_pitch 5.40
+set strap_pair  0.312
+set pin_phases {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ddm_rx"} {
+    set box [[$inst findITerm clk_core] getBBox]
+    set x [expr {(([$box xMin] + [$box xMax]) / 2 - $core_x) / double($dbu)}]
+    lappend pin_phases [expr {fmod($x, $strap_pitch)}]
+  }
+}
+set m5_offset 0.0
+set best_room -1.0
+for {set offset 0.0} {$offset < $strap_pitch} {set offset [expr {$offset + 0.048}]} {
+  set room $strap_pitch
+  foreach phase $pin_phases {
+    foreach shift [list 0.0 $strap_pitch [expr {-$strap_pitch}]] {
+      set pin [expr {$phase + $shift}]
+      set gap [expr {max($offset - $pin, $pin - $offset - $strap_pair)}]
+      set room [expr {min($room, $gap)}]
+    }
+  }
+  if {$room > $best_room} {
+    set best_room $room
+    set m5_offset $offset
+  }
+}
+puts [format "M5 strap offset %.3f um, %.3f um from the nearest partition clock pin" $m5_offset $best_room]
+
 # Cell rails and the M5 and M6 straps serve the spine, channels and strips.
 # M7 straps 10 um apart cross the whole die, so that every partition's M6
-# grid is fed at least every 20 um on each net.
+# grid is fed at least every 20 um on each net. M8 and M9 carry power
+# alone, at the widest strap that the rules allow.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe  -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe  -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+add_pdn_stripe  -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset $m5_offset
 add_pdn_stripe  -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe  -grid core -layer M7 -width 0.544 -spacing 0.320 -pitch 10.00 -offset 2.000
-add_pdn_stripe  -grid core -layer M8 -width 1.600 -spacing 0.800 -pitch 20.00 -offset 4.000
-add_pdn_stripe  -grid core -layer M9 -width 1.600 -spacing 0.800 -pitch 20.00 -offset 4.000
+add_pdn_stripe  -grid core -layer M8 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 1.000
+add_pdn_stripe  -grid core -layer M9 -width 2.000 -spacing 1.000 -pitch 6.00  -offset 1.000
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -40,11 +75,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Partitions
 # ---------------------------------------------------------------------------
 
-# The top's M7 straps land on each partition's M6 supply pins. The spine's
-# M5 straps stop 2 um short of the pin edges: ending 0.5 um away, one
-# stood in line with a partition's clock pin and left it no access point.
+# The top's M7 straps land on each partition's M6 supply pins, and the
+# core grid runs to 0.5 um from the partitions
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells ddm_rx \
-  -halo {0.5 2.0 0.5 2.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
 pdngen

@@ -1,0 +1,358 @@
+# ---------------------------------------------------------------------------
+# clock_top.tcl
+# Top clock trunk, spine H-tree, taps and leaf groups
+# ---------------------------------------------------------------------------
+
+# Sourced by cts.tcl at the top, with the placed database loaded
+
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set clock_port [$block findBTerm clk_core]
+set clock_net  [$clock_port getNet]
+
+set trunk_cell BUFx16f_ASAP7_75t_L
+set group_cell BUFx12_ASAP7_75t_L
+set delay_cell BUFx4_ASAP7_75t_L
+
+# One clock buffer at a point, fed from a net, driving a new net of its name
+proc clock_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set inst  [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set output_net [odb::dbNet_create $block ${name}_clk]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+  return $output_net
+}
+
+proc centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Mean, earliest and latest clock arrival over a list of pins
+proc arrival_spread {pins} {
+  set sum   0.0
+  set early ""
+  set late  ""
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    set sum [expr {$sum + $arrival}]
+    if {$early eq "" || $arrival < $early} {
+      set early $arrival
+    }
+    if {$late eq "" || $arrival > $late} {
+      set late $arrival
+    }
+  }
+  return [list [expr {$sum / [llength $pins]}] $early $late]
+}
+
+# ---------------------------------------------------------------------------
+# Sinks off the root
+# ---------------------------------------------------------------------------
+
+set partition_pins {}
+set register_pins  {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+foreach iterm [concat $partition_pins $register_pins] {
+  $iterm disconnect
+}
+puts "Partition clock pins [llength $partition_pins], register and gate clock pins [llength $register_pins]"
+
+# ---------------------------------------------------------------------------
+# Tap points from the partition clock pins
+# ---------------------------------------------------------------------------
+
+# The pins stand in pairs above and below the spine, one pair a column
+set pins_by_column [dict create]
+set y_sum 0
+foreach iterm $partition_pins {
+  lassign [centre [$iterm getBBox]] x y
+  dict lappend pins_by_column $x $iterm
+  incr y_sum $y
+}
+set tap_x [lsort -integer [dict keys $pins_by_column]]
+if {[llength $tap_x] != 4} {
+  error "clock_top: expected four columns of partition clock pins, found [llength $tap_x]"
+}
+set spine_y  [expr {$y_sum / double([llength $partition_pins])}]
+set west_x   [expr {([lindex $tap_x 0] + [lindex $tap_x 1]) / 2.0}]
+set east_x   [expr {([lindex $tap_x 2] + [lindex $tap_x 3]) / 2.0}]
+set centre_x [expr {($west_x + $east_x) / 2.0}]
+
+lassign [centre [lindex [[lindex [$clock_port getBPins] 0] getBoxes] 0]] port_x port_y
+puts [format "Spine centre (%.3f, %.3f), quarter points %.3f and %.3f um" \
+  [expr {$centre_x / $dbu}] [expr {$spine_y / $dbu}] [expr {$west_x / $dbu}] [expr {$east_x / $dbu}]]
+
+# ---------------------------------------------------------------------------
+# Trunk and H-tree
+# ---------------------------------------------------------------------------
+
+# Root at the pin, a repeater halfway down the centre channel, then the
+# spine centre. Each half of the first split has a repeater halfway, so that
+# every stage drives about 60 um.
+set root_y   [expr {$port_y - 2 * $dbu}]
+set root_net [clock_buffer clk_trunk_root $cts_root_buffer $port_x $root_y $clock_net]
+set mid_net  [clock_buffer clk_trunk_mid $trunk_cell $port_x [expr {($root_y + $spine_y) / 2}] $root_net]
+set centre_net [clock_buffer clk_spine_centre $trunk_cell $centre_x $spine_y $mid_net]
+
+set west_mid_net [clock_buffer clk_spine_west_mid $trunk_cell [expr {($centre_x + $west_x) / 2}] $spine_y $centre_net]
+set east_mid_net [clock_buffer clk_spine_east_mid $trunk_cell [expr {($centre_x + $east_x) / 2}] $spine_y $centre_net]
+set west_net     [clock_buffer clk_spine_west $trunk_cell $west_x $spine_y $west_mid_net]
+set east_net     [clock_buffer clk_spine_east $trunk_cell $east_x $spine_y $east_mid_net]
+
+set tap_nets {}
+foreach column {0 1 2 3} {
+  set feed [expr {$column < 2 ? $west_net : $east_net}]
+  lappend tap_nets [clock_buffer clk_tap_$column $trunk_cell [lindex $tap_x $column] $spine_y $feed]
+}
+
+# ---------------------------------------------------------------------------
+# Groups below the taps
+# ---------------------------------------------------------------------------
+
+# Each column's partition pair is one group. Registers in the spine join
+# the tap of their spine segment. Registers above and below it stand in the
+# channels and edges, and each channel side is a group of its own, fed from
+# the nearest tap, so that every leaf tree covers a compact region. The
+# clock gate heads a group of its own, so that its branch is balanced like
+# the others.
+set group_column [dict create]
+set group_pins   [dict create]
+foreach column {0 1 2 3} {
+  dict set group_column clk_partitions_$column $column
+  dict set group_pins   clk_partitions_$column [dict get $pins_by_column [lindex $tap_x $column]]
+}
+
+set pin_y {}
+foreach iterm $partition_pins {
+  lappend pin_y [lindex [centre [$iterm getBBox]] 1]
+}
+set spine_low  [tcl::mathfunc::min {*}$pin_y]
+set spine_high [tcl::mathfunc::max {*}$pin_y]
+set boundaries [list $west_x $centre_x $east_x]
+set channels   [list [[$block getDieArea] xMin] $west_x $centre_x $east_x [[$block getDieArea] xMax]]
+set channel_column {0 0 1 2 3}
+
+foreach iterm $register_pins {
+  lassign [centre [$iterm getBBox]] x y
+  if {$y > $spine_high || $y < $spine_low} {
+    set channel 0
+    for {set index 1} {$index < [llength $channels]} {incr index} {
+      if {abs($x - [lindex $channels $index]) < abs($x - [lindex $channels $channel])} {
+        set channel $index
+      }
+    }
+    set name   clk_[expr {$y > $spine_high ? "north" : "south"}]_$channel
+    set column [lindex $channel_column $channel]
+  } else {
+    set column 0
+    foreach boundary $boundaries {
+      if {$x >= $boundary} {
+        incr column
+      }
+    }
+    set name clk_spine_$column
+  }
+  if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
+    set name clk_gate_$column
+  }
+  dict set     group_column $name $column
+  dict lappend group_pins   $name $iterm
+}
+
+# Each group's driver stands at the centre of its clock pins
+set groups [lsort [dict keys $group_pins]]
+foreach name $groups {
+  set column [dict get $group_column $name]
+  set pins   [dict get $group_pins $name]
+  set x_sum 0
+  set y_sum 0
+  foreach iterm $pins {
+    lassign [centre [$iterm getBBox]] x y
+    incr x_sum $x
+    incr y_sum $y
+  }
+  set x [expr {$x_sum / [llength $pins]}]
+  set y [expr {$y_sum / [llength $pins]}]
+  set net [clock_buffer $name $group_cell $x $y [lindex $tap_nets $column]]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  puts [format "%-18s %5d clock pins on tap %d, driver at (%.1f, %.1f)" \
+    $name [llength $pins] $column [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# Every new buffer is legalized before the leaf trees are built
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Leaf trees
+# ---------------------------------------------------------------------------
+
+# Only the listed nets get a tree, so the trunk keeps its own buffers. A net
+# behind a clock gate gets one only when it is listed.
+set tree_nets [list [[[$block findBTerm clk_ring] getNet] getName]]
+foreach name $groups {
+  if {[string match "clk_partitions_*" $name]} {
+    continue
+  }
+  lappend tree_nets ${name}_clk
+  if {[string match "clk_gate_*" $name]} {
+    foreach iterm [[$block findNet ${name}_clk] getITerms] {
+      set gate [$iterm getInst]
+      if {[string match "ICG*" [[$gate getMaster] getName]]} {
+        lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+      }
+    }
+  }
+}
+clock_tree_synthesis \
+  -clk_nets $tree_nets \
+  -root_buf $cts_root_buffer \
+  -buf_list $cts_buffers \
+  -sink_clustering_enable
+repair_clock_nets
+detailed_placement
+
+# ---------------------------------------------------------------------------
+# Delay lines to the target latency
+# ---------------------------------------------------------------------------
+
+# Register clock pins below a net, through buffers and clock gates
+proc clock_sink_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match "ICG*" $master]} {
+      set next [[$inst findITerm GCLK] getNet]
+    } elseif {[string match "BUF*" $master] || [string match "*INV*" $master]} {
+      set next [[$inst findITerm Y] getNet]
+    } else {
+      lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      continue
+    }
+    if {$next ne "NULL"} {
+      lappend pins {*}[clock_sink_pins $next]
+    }
+  }
+  return $pins
+}
+
+set file [open $build_dir/../ddm_rx/reports/clock_latency.txt]
+set partition_latency [string trim [read $file]]
+close $file
+
+# A group's arrival is its registers' mean, or for a partition pair the
+# pins' mean plus the partition's own latency
+proc group_arrival {name} {
+  global partition_latency
+  set pins [clock_sink_pins [[ord::get_db_block] findNet ${name}_clk]]
+  lassign [arrival_spread $pins] mean early late
+  if {[string match "clk_partitions_*" $name]} {
+    set offset $partition_latency
+  } else {
+    set offset 0.0
+  }
+  list [expr {$mean + $offset}] [llength $pins] [expr {$early + $offset}] [expr {$late + $offset}]
+}
+
+# The target is the latest group's arrival before any stage is added. A
+# stage is only ever added, so the first pass assumes a slower stage than
+# any measured, and each later pass uses the delay measured on the stages
+# already added.
+set_propagated_clock [all_clocks]
+set stage_delay 32.0
+set line_stages [dict create]
+foreach name $groups {
+  dict set line_stages $name 0
+}
+set added  [dict create]
+set target ""
+for {set pass 1} {$pass <= 4} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach name $groups {
+    dict set arrivals $name [group_arrival $name]
+  }
+
+  set gained 0.0
+  set stages_added 0
+  dict for {name record} $added {
+    lassign $record before stages
+    set gained [expr {$gained + [lindex [dict get $arrivals $name] 0] - $before}]
+    incr stages_added $stages
+  }
+  if {$stages_added > 0} {
+    set stage_delay [expr {$gained / $stages_added}]
+  }
+
+  if {$target eq ""} {
+    set target 0.0
+    dict for {name record} $arrivals {
+      set target [expr {max($target, [lindex $record 0])}]
+    }
+  }
+  puts [format "Pass %d: target %.1f ps, stage delay %.1f ps, partition latency %.1f ps" \
+    $pass $target $stage_delay $partition_latency]
+
+  set added [dict create]
+  foreach name $groups {
+    lassign [dict get $arrivals $name] arrival sinks early late
+    set short  [expr {$target - $arrival}]
+    set stages [expr {$pass == 1 ? int($short / $stage_delay) : int(round($short / $stage_delay))}]
+    puts [format "  %-18s %5d sinks  mean %6.1f  from %6.1f to %6.1f ps  %5.1f ps short  +%d stages" \
+      $name $sinks $arrival $early $late $short [expr {max($stages, 0)}]]
+    if {$stages <= 0 || $pass == 4} {
+      continue
+    }
+
+    # New stages go between the tap and the group's driver
+    set driver [$block findInst $name]
+    set input  [$driver findITerm A]
+    set net    [$input getNet]
+    lassign [$driver getLocation] x y
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      dict incr line_stages $name
+      set net [clock_buffer ${name}_delay_[dict get $line_stages $name] $delay_cell $x $y $net]
+    }
+    $input disconnect
+    $input connect $net
+    dict set added $name [list $arrival $stages]
+  }
+  if {[dict size $added] == 0} {
+    break
+  }
+  detailed_placement
+}
+
+# ---------------------------------------------------------------------------
+# Balance at the fast corner
+# ---------------------------------------------------------------------------
+
+# The lines are set at the slow corner. Wire takes a larger share of the
+# trees than of the lines, so the fast corner is reported beside it.
+estimate_parasitics -placement
+foreach name $groups {
+  set pins [clock_sink_pins [$block findNet ${name}_clk]]
+  set slow 0.0
+  set fast 0.0
+  foreach pin $pins {
+    set slow [expr {$slow + [get_property $pin arrival_max_rise]}]
+    set fast [expr {$fast + [get_property $pin arrival_min_rise]}]
+  }
+  puts [format "  %-18s slow %6.1f ps  fast %6.1f ps at the clock pins, %d line stages" \
+    $name [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}] [dict get $line_stages $name]]
+}
