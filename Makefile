@@ -229,6 +229,31 @@ $(RX_VIEWS) &: $(RX)/abstract.sig
 rx-abstract: $(RX_VIEWS)
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+TOP_VIEWS   := $(foreach corner,slow typical fast,$(TOP)/abstract/ddm_top_$(corner).lib) $(TOP)/abstract/ddm_top.lef
+
+$(TOP)/abstract.sig: $(TOP)/final.odb $(TOP)/reports/final_func.rpt $(RX_VIEWS) $(COMMON) flow/scripts/abstract.tcl $(TOP_SDC) FORCE
+	$(signature)
+
+$(TOP_VIEWS) &: $(TOP)/abstract.sig
+	for corner in slow typical fast; do \
+	  $(call openroad,ddm_top,abstract.tcl,abstract_$$corner,CORNER=$$corner) || exit 1; \
+	done
+
+.PHONY: top-abstract handoff handoff-check
+top-abstract: $(TOP_VIEWS)
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level in build/handoff
+handoff: rx-final rx-abstract top-final top-abstract
+	BUILD=$(BUILD) TECH=$(TECH) THREADS=$(THREADS) CPUS=$(CPUS) scripts/handoff.sh
+
+# The top's set timed in sta against the sign-off report
+handoff-check: handoff
+	BUILD=$(BUILD) CPUS=$(CPUS) scripts/handoff_check.sh
+
+# ---------------------------------------------------------------------------
 # Checks
 # ---------------------------------------------------------------------------
 

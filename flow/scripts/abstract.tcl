@@ -1,15 +1,23 @@
 # ---------------------------------------------------------------------------
 # abstract.tcl
-# Partition LEF and Liberty views for the top
+# LEF and Liberty views of one level
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
 
-set corner $::env(CORNER)
-file mkdir $partition_dir
+set corner   $::env(CORNER)
+set view_dir $build_dir/abstract
+file mkdir $view_dir
 
-foreach lib [concat $cell_libs($corner) $macro_libs] {
+foreach lib $cell_libs($corner) {
   read_liberty $lib
+}
+if {$level eq "ddm_top"} {
+  read_liberty $partition_dir/ddm_rx_$corner.lib
+} else {
+  foreach lib $macro_libs {
+    read_liberty $lib
+  }
 }
 read_db $build_dir/final.odb
 
@@ -17,14 +25,167 @@ read_db $build_dir/final.odb
 # would fold the driver's delay into every arc of the view
 set ::timing_model_views 1
 set ::clock_tree_built   1
-read_sdc $project_dir/flow/sdc/ddm_rx_func.sdc
+read_sdc $project_dir/flow/sdc/${level}_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $build_dir/final.spef
 
-write_timing_model -library_name ddm_rx_$corner -cell_name ddm_rx $partition_dir/ddm_rx_$corner.lib
-
-# Every layer up to M6 is blocked over the whole partition, which leaves
-# M7 to the top
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $partition_dir/ddm_rx.lef
+foreach port [all_inputs] {
+  if {[get_property $port slew_max] > 0.0} {
+    error "[get_full_name $port] has a driver in the view session, which the view would count into its arcs"
+  }
 }
+
+set model $view_dir/${level}_$corner.model.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $model
+
+# Every layer that the level occupies is blocked over its whole area, so a
+# partition leaves M7 to the top
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
+
+# ---------------------------------------------------------------------------
+# Clock insertion
+# ---------------------------------------------------------------------------
+
+# The view's clock tree arcs give the earliest and the latest register.
+# The mean, for the tree above to balance against, goes in as a note.
+set notes {}
+foreach clock [all_clocks] {
+  set source [get_full_name [lindex [get_property $clock sources] 0]]
+  set mean   [mean_clock_arrival [get_full_name $clock]]
+  dict set notes $source [format "/* mean register clock latency %.1f ps */" $mean]
+  puts [format "%s: mean register clock latency %.1f ps" $source $mean]
+}
+
+# ---------------------------------------------------------------------------
+# Input transition limits
+# ---------------------------------------------------------------------------
+
+# The setup and hold values of the view are scalars, good only up to the
+# transition that the level was closed with. That is the transition of its
+# sign-off driver at each pin's own load, rounded down to 0.01 ps.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+set limits {}
+foreach port [all_inputs] {
+  set slew [get_property $port slew_max]
+  if {$slew <= 0.0} {
+    error "no transition at [get_full_name $port]"
+  }
+  dict set limits [get_full_name $port] \
+    [format "max_transition : %.2f;" [expr {floor($slew * 100.0) / 100.0}]]
+}
+
+# ---------------------------------------------------------------------------
+# Output capacitance limits
+# ---------------------------------------------------------------------------
+
+# The output arcs are tables over load, so an output may take whatever its
+# driver allows beyond the level's own wire and pins. The SPEF is read
+# again, because the timer keeps a net's reduced model past a new load.
+set_load 0 [all_outputs]
+read_spef $build_dir/final.spef
+set block [ord::get_db_block]
+
+proc capacitance_check {net} {
+  set report [sta::redirect_string_begin; report_check_types -max_capacitance -net $net -digits 4; sta::redirect_string_end]
+  if {[regexp -line {^\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)$} $report -> limit load]} {
+    return [list $limit $load]
+  }
+  return {}
+}
+
+# The timer checks no constant net, so a tied output reads its driver's
+# limit at another instance of the same cell
+proc capacitance_limit {master pin} {
+  foreach inst [$::block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      set check [capacitance_check [$net getName]]
+      if {[llength $check]} {
+        return [lindex $check 0]
+      }
+    }
+  }
+  error "no instance of [$master getName] with a capacitance check"
+}
+
+foreach port [all_outputs] {
+  set name   [get_full_name $port]
+  set net    [[$block findBTerm $name] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      error "$name also feeds [[$iterm getInst] getName] inside the level"
+    }
+    set driver $iterm
+  }
+  if {$driver eq ""} {
+    error "$name has no driver"
+  }
+  set check [capacitance_check [$net getName]]
+  if {[llength $check]} {
+    lassign $check limit load
+  } else {
+    set limit [capacitance_limit [[$driver getInst] getMaster] [[$driver getMTerm] getName]]
+    set load  [sta::capacitance_sta_ui [[get_nets [$net getName]] capacitance [sta::cmd_scene] max]]
+  }
+  dict set limits $name [format "max_capacitance : %.2f;" [expr {floor(($limit - $load) * 100.0) / 100.0}]]
+}
+
+# Supply pins take no limit
+set supplies {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    dict set supplies [$bterm getName] 1
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Limits into the view
+# ---------------------------------------------------------------------------
+
+# Each pin group takes its limit after its direction line
+set file  [open $model]
+set lines [split [read -nonewline $file] \n]
+close $file
+file delete $model
+
+set written {}
+set pin     ""
+set output  {}
+foreach line $lines {
+  lappend output $line
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {$pin ne "" && [regexp {^(\s*)direction : (input|output);} $line -> indent]} {
+    if {[dict exists $supplies $pin]} {
+      set pin ""
+      continue
+    }
+    if {![dict exists $limits $pin]} {
+      error "$pin of the view has no limit"
+    }
+    lappend output $indent[dict get $limits $pin]
+    if {[dict exists $notes $pin]} {
+      lappend output $indent[dict get $notes $pin]
+    }
+    dict set written $pin 1
+    set pin ""
+  }
+}
+foreach name [dict keys $limits] {
+  if {![dict exists $written $name]} {
+    error "port $name has no pin group in the view"
+  }
+}
+
+set file [open $view_dir/${level}_$corner.lib w]
+puts $file [join $output \n]
+close $file
+puts [format "%s_%s.lib: %d pin limits" $level $corner [dict size $written]]

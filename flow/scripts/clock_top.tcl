@@ -14,6 +14,10 @@ set trunk_cell BUFx16f_ASAP7_75t_L
 set group_cell BUFx12_ASAP7_75t_L
 set delay_cell BUFx4_ASAP7_75t_L
 
+# The partition views limit the transition at their clock pins to that of
+# their own closing driver, about 37 ps at the slow corner
+set partition_cell BUFx24_ASAP7_75t_L
+
 # One clock buffer at a point, fed from a net, driving a new net of its name
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
@@ -183,7 +187,8 @@ foreach name $groups {
   }
   set x [expr {$x_sum / [llength $pins]}]
   set y [expr {$y_sum / [llength $pins]}]
-  set net [clock_buffer $name $group_cell $x $y [lindex $tap_nets $column]]
+  set cell [expr {[string match "clk_partitions_*" $name] ? $partition_cell : $group_cell}]
+  set net [clock_buffer $name $cell $x $y [lindex $tap_nets $column]]
   foreach iterm $pins {
     $iterm connect $net
   }

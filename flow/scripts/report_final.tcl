@@ -11,14 +11,19 @@ set_case_analysis 0 [get_ports scan_en]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/final.spef
+}
 
 report_stage_timing final_func
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
 
-# The top hangs each partition's clock pin where its tree reaches this much
-# earlier than the top's own registers
+# The top balances its registers against the partition's mean latency from
+# its clock pin, which the top drives from a tree buffer, so the port driver
+# of the SDC is left out here
+set_input_transition 0 [get_ports clk_core]
 set latency [mean_clock_arrival clk_core slow]
 set file [open $report_dir/clock_latency.txt w]
 puts $file [format "%.1f" $latency]

@@ -36,12 +36,12 @@ set_timing_derate -late  1.05 -net_delay
 # Port electrical
 # ---------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Timing views are written without the driver, which write_timing_model
+# would otherwise fold into every arc
+if {![info exists ::timing_model_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
-
-# The partition views carry no slew limit on their pins, so the cells'
-# own limit is set on the whole design to let repair see long wires there
-set_max_transition 320 [current_design]
 
 # ---------------------------------------------------------------------------
 # clk_core ports
