@@ -165,7 +165,6 @@ $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD
 $(BUILD)/$(1)/reports/final_func.rpt: $(BUILD)/$(1)/final.odb flow/scripts/report_final.tcl
 	$$(call openroad,$(1),report_final.tcl,report_final)
 
-$(BUILD)/$(1)/reports/clock_latency.txt: $(BUILD)/$(1)/reports/final_func.rpt ;
 
 # The layout is streamed with the platform's layer map, from a technology
 # file whose LEF paths count from the DEF's folder
@@ -224,6 +223,9 @@ $(RX_VIEWS) &: $(RX)/abstract.sig
 	for corner in slow typical fast; do \
 	  $(call openroad,ddm_rx,abstract.tcl,abstract_$$corner,CORNER=$$corner) || exit 1; \
 	done
+
+# The slow view's session also writes the partition's mean clock latency
+$(RX)/reports/clock_latency.txt: $(RX_VIEWS) ;
 
 .PHONY: rx-abstract
 rx-abstract: $(RX_VIEWS)

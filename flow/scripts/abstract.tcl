@@ -58,6 +58,14 @@ foreach clock [all_clocks] {
   puts [format "%s: mean register clock latency %.1f ps" $source $mean]
 }
 
+# The top balances its tree against the partition's mean latency from its
+# clock pin at the slow corner
+if {$corner eq "slow" && [dict exists $notes clk_core]} {
+  set file [open $report_dir/clock_latency.txt w]
+  puts $file [format "%.1f" [mean_clock_arrival clk_core]]
+  close $file
+}
+
 # ---------------------------------------------------------------------------
 # Input transition limits
 # ---------------------------------------------------------------------------

@@ -127,8 +127,8 @@ foreach column {0 1 2 3} {
 # the tap of their spine segment. Registers above and below it stand in the
 # channels and edges, and each channel side is a group of its own, fed from
 # the nearest tap, so that every leaf tree covers a compact region. The
-# clock gate heads a group of its own, so that its branch is balanced like
-# the others.
+# clock gate heads a group of its own, fed from the spine centre, because
+# the tree below it is the deepest and would otherwise set the target.
 set group_column [dict create]
 set group_pins   [dict create]
 foreach column {0 1 2 3} {
@@ -188,7 +188,11 @@ foreach name $groups {
   set x [expr {$x_sum / [llength $pins]}]
   set y [expr {$y_sum / [llength $pins]}]
   set cell [expr {[string match "clk_partitions_*" $name] ? $partition_cell : $group_cell}]
-  set net [clock_buffer $name $cell $x $y [lindex $tap_nets $column]]
+  set feed [lindex $tap_nets $column]
+  if {[string match "clk_gate_*" $name]} {
+    set feed $centre_net
+  }
+  set net [clock_buffer $name $cell $x $y $feed]
   foreach iterm $pins {
     $iterm connect $net
   }
@@ -220,11 +224,15 @@ foreach name $groups {
     }
   }
 }
+# Small leaf clusters keep the clock pins of the long channel groups within
+# the 60 ps slew that sign-off allows at the typical corner
 clock_tree_synthesis \
   -clk_nets $tree_nets \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 25
 repair_clock_nets
 detailed_placement
 

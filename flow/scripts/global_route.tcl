@@ -33,6 +33,15 @@ detailed_placement
 clear_pin_channels
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_timing.rpt
 
+# The routes of the timing round detour some long spine nets past the slew
+# limit, so slew and capacitance are repaired once more on them
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+clear_pin_channels
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_final.rpt
+
 estimate_parasitics -global_routing
 report_stage_timing 5_1_grt
 save_stage 5_1_grt

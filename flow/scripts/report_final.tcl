@@ -19,13 +19,3 @@ report_stage_timing final_func
 report_worst_slack -max
 report_worst_slack -min
 report_clock_skew
-
-# The top balances its registers against the partition's mean latency from
-# its clock pin, which the top drives from a tree buffer, so the port driver
-# of the SDC is left out here
-set_input_transition 0 [get_ports clk_core]
-set latency [mean_clock_arrival clk_core slow]
-set file [open $report_dir/clock_latency.txt w]
-puts $file [format "%.1f" $latency]
-close $file
-puts [format "Mean register clock latency, slow corner: %.1f ps" $latency]
