@@ -49,7 +49,11 @@
       "+test=cells +case=workload +rx=0",
       "+test=cells +case=targets +rx=5",
       "+test=cells +case=saturation +rx=7",
-      "+test=gaps +case=ties +rx=2"
+      "+test=gaps +case=ties +rx=2",
+      "+test=resets +case=workload +rx=3 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=resets +case=targets +rx=6 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=modes +case=threshold +rx=1 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=meets +case=framing +rx=4"
     ]
   },
   "spec": "doc/spec.rst",

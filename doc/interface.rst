@@ -511,26 +511,66 @@ registers answer error. The factor memories are not reset.
 5.4 Accesses that meet
 ----------------------
 
-The outcome is fixed wherever two requests can reach one resource.
+The outcome is fixed wherever two requests can reach one register, memory or
+the crossing, as given in the following table. The last column names the
+testbench run that shows each case (bench and plusargs).
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
+     - Run
    * - factor read or write while ``STATUS.idle`` is low
      - answered busy, nothing changes
+     - ``ddm_top_tb +test=refactor``, ``+test=ring``
    * - ``CTRL`` write in the same cycle as a frame-end stop
      - the write wins, so firmware may start the next frame early
+     - none places the write in exactly that cycle, because the ring and
+       core clocks are unrelated; ``+test=refactor`` and ``+test=framing``
+       write ``CTRL`` after the stop
    * - any ring access while the core domain is in reset, or one whose
        access was cut by a core reset
-     - answered reset, nothing changes in the core domain after the reset
+     - answered reset, nothing changes in the core domain after the reset.
+       A factor write answered reset may have been done before the reset
+       took effect, because the factor memories are not reset.
+     - ``+test=ring`` (core reset in each ring cycle 4 to 20 and in each core
+       cycle of ring cycles 7 to 13 of a write, requests inside a long core
+       reset)
+   * - register read in the first ring cycles after a core reset
+     - answered reset until the ring side has seen the end of the reset,
+       which takes at most 12 ring cycles, then answered normally
+     - ``+test=ring``, ``+test=core_reset``
    * - ring reset during a core access
-     - the core access completes, its response is lost
+     - up to cycle 10 of the packet the request is dropped whole, and from
+       cycle 11 the core access completes and its response is lost
+     - ``+test=ring`` (ring reset in each ring cycle 8 to 22, and at ten points
+       one core cycle apart in each of cycles 8 to 13)
+   * - packet that starts as a ring reset ends
+     - dropped whole when its header is sampled at one of the first three
+       ``clk_ring`` edges after ``rst_ring_n`` rises, answered normally from
+       the fourth edge
+     - ``+test=ring``
    * - two requests to this node back to back
      - served in ring order, the first completes before the second starts
+     - ``+test=ring`` (write then read of a register, a factor and a broadcast
+       factor, one idle cycle apart)
    * - factor write to one partition and a broadcast write
      - served in ring order
+     - ``+test=ring``
+   * - phase-total read and a frame-end copy
+     - all 16 total registers are copied in one cycle, and a read returns
+       the totals of the last frame end before it. The two halves of one
+       total read across a frame end belong to different frames, so
+       firmware reads ``FRAME_COUNT`` before and after the totals and reads
+       again when it changed, or reads while ``STATUS.stopped`` is set.
+     - ``+test=threshold`` (the totals read without a pause while frames end)
+   * - ``THRESHOLD``, ``REF_TX`` or ``LAST_RANGE`` written while
+       ``STATUS.idle`` is low
+     - not refused. The new value applies from the next record beat, marker
+       or cell start on, so a frame in progress can see both values.
+       Firmware writes them while the engine is idle.
+     - none writes them while cells are computed
 
 6. Operation
 ============
@@ -546,23 +586,50 @@ started only while ``run`` is set.
 6.2 Collisions on the streams
 -----------------------------
 
+The outcomes on the streams are given in the following table, with the run
+that shows each.
+
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Outcome
+     - Run
    * - stream stops in mid-cell
      - the cell waits in its slot, any number of cycles, until its beats
        arrive, and the complete cells of its bank wait with it, because a
        bank with an unfinished cell does not close
+     - ``ddm_top_tb +test=slow``
    * - stream stops in mid-bank with the engine idle
      - the bank closes at the cell boundary and its complete cells are computed
+     - ``+test=sparse``
    * - range index changes inside a cell
      - the short cell is dropped and counted, the new beat starts a cell
+     - ``+test=core_reset`` (a dropped beat), ``+test=framing``
    * - record stalled for many cells
      - staging fills, ``cube_ready`` falls, and nothing is lost
+     - ``+test=stall``, ``+test=framing``
+   * - record stalled while the next cell's decision arrives
+     - the decision is held per result bank, so the stalled record leaves at
+       its own hypothesis, energy and range index, and the next record
+       follows with its own
+     - ``+test=stall`` (stalls of 10,000 and 20,000 cycles at beat 0, beat 5
+       and in mid-readout, longer than a cell)
+   * - frame-end markers while the readout order is full
+     - each marker waits for room and ends its frame in cell order
+     - ``+test=sparse`` (six markers behind two waiting records)
+   * - cube beat offered across the end of a core reset
+     - taken once ``cube_ready`` rises, and dropped with the rest of its cell
+       as the lead-in cell
+     - ``+test=core_reset`` (reset while the port holds beats behind a full
+       staging)
+   * - ring reset while records flow
+     - the streams and the core state are not disturbed, and only ring
+       responses in flight are lost
+     - ``+test=core_reset``
    * - ``CTRL.run`` cleared by firmware
      - the cell in progress and the queued one finish and are recorded
+     - none clears ``CTRL.run`` while cells are computed
 
 6.3 Frame-end stop
 ------------------
@@ -756,3 +823,48 @@ Each port group has the following rules. All pulses are one cycle long.
        is answered by one pulse of ``reg_ack`` within 8 cycles, with
        ``reg_err`` and ``reg_rdata`` valid in that cycle. One request is
        outstanding at a time.
+
+7.3 Requests that meet
+----------------------
+
+The outcomes where two requests reach one resource of a partition are given
+in the following table, with the run of the partition testbench that shows
+each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Run
+   * - ``reg_req`` while a cell runs or is queued, or in the cycle of
+       ``go_valid``
+     - answered with ``reg_err``, nothing changes
+     - ``ddm_rx_tb +test=cells``, ``+test=meets``
+   * - ``reg_req`` in the cycle before ``go_valid``
+     - served, and the cell computes normally
+     - ``+test=meets``
+   * - ``go_valid`` in the last cycle of the running cell
+     - the start is taken at once, so cells follow without a gap
+     - ``+test=cells``
+   * - ``sel_valid`` in the same cycle as ``chn_req`` for the same bank
+     - the new decision is read
+     - ``+test=meets``
+   * - ``sel_valid`` for one bank with a readout of the other
+     - the readout uses the decision of its own bank
+     - ``+test=cells``, ``+test=meets``
+   * - any request while ``rst_n`` is low
+     - not taken, so no cell starts, no word is read and no request is
+       acknowledged
+     - ``+test=resets``
+   * - ``rst_n`` falls during a cell, a readout or a bus request
+     - the work is dropped, and no energy, channel word or ``reg_ack``
+       follows. A factor write acknowledged before the reset is done, and
+       one cut before its acknowledge is done or not at all.
+     - ``+test=resets``
+   * - readout of the result bank that the running cell writes, or a sample
+       written to a closed staging bank
+     - excluded by the rules of section 7.2, because the sequencer starts no
+       cell into a result bank that has not been read out and writes open
+       banks only. Inside the partition the result write wins.
+     - none, the top never issues them

@@ -295,7 +295,8 @@ The top holds the following units.
      - Place
      - Job
    * - ``ddm_cube_port``
-     - north strip
+     - pin registers in the north strip and channel ends, the rest in the
+       spine
      - registered skid buffer on the cube stream, cell framing, stream
        error counts
    * - ``ddm_cube_fanout``
@@ -639,7 +640,19 @@ As built, the partition is 110.646 x 110.700 um and the die 482.584 x
 columns start at x = 5.040, 125.664, 246.288 and 366.912 um and the channels
 are 9.978 um. The south row spans y = 5.0 to 115.7 um, the spine 115.7 to
 145.7 um and the north row 145.7 to 256.4 um. The top grid is sized in 6.3,
-with its supply pins on M9. The cube controls,
+with its supply pins on M9.
+
+The cube port's 256 pin registers stand in the north strip and at the north
+ends of the channels, next to their pins, and its skid buffer and framing
+stand in the spine beside the fan-out that they feed. A pin register must
+stand within reach of its pin, because the 292 ps inside the top (8.1) also
+carries the hold buffers that a zero minimum input delay needs at the fast
+corner. In run 06 at global routing these paths have 6.2 ps of setup slack at
+the slow corner with up to seven hold buffers each, and 15.1 ps of hold
+slack at the fast corner. The placer pulls the pin registers there from
+their pins alone (152 in the strip and 104 in the channels in run 06), so
+the floorplan sets no region for them. A placement region for the whole
+port made global placement diverge. The cube controls,
 ``clk_core`` and ``rst_core_n`` lie within 20 um of the north centre, the
 record pins within 80 um of the south centre, and the ring and scan pins on
 the west and east edges within 15 um of the spine.
@@ -988,3 +1001,219 @@ runs/04_partition_routed.rst and of run 05, 59.2% of the partition's nets
 and 51.1% of the top's nets longer than 20 um are within 10% of OpenRCX, against the 90% of the
 specification's target. The nets within the middle half of the extracted
 capacitance per micron are within 10% for 82% (partition) and 56% (top).
+
+9. Verification
+===============
+
+9.1 Testbenches
+---------------
+
+The function is verified by two self-checking testbenches on Verilator,
+``tb/ddm_top_tb.sv`` for the top and ``tb/ddm_rx_tb.sv`` for one
+partition. Both check every record, energy, channel word, register and
+phase-center total against the case files of the reference model in
+``tests/cases``, and a run prints ``BENCH PASS`` only when no check failed.
+The runs are listed in ``design.json`` and ``designs/ddm_rx.json``, and
+``scripts/run_bench.sh`` builds and runs them all. A run is named below by
+its bench and plusargs. A run with ``+verilator+rand+reset+2`` starts from
+random flip-flop and memory contents.
+
+The port checks in the following table hold in every run of a bench, from
+the first reset on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - Check
+   * - top
+     - ``cube_ready`` and ``rec_valid`` low from the second ``clk_core`` edge
+       of a core reset until it ends
+   * - top
+     - ``rec_first`` and ``rec_last`` low from the third edge of a core reset
+       until the next record
+   * - top
+     - ``ring_out_valid`` low from the second ``clk_ring`` edge of a ring
+       reset
+   * - top
+     - every ring byte leaves 16 ring cycles after it came in, unchanged
+       unless it belongs to a request of this node, except where a ring
+       reset lost it
+   * - top
+     - record outputs stable while ``rec_valid`` is high and ``rec_ready``
+       low
+   * - partition
+     - ``nrg_valid``, ``chn_valid``, ``reg_ack`` and ``reg_err`` low and
+       ``eng_idle`` high after every edge at which ``rst_n`` is low
+   * - partition
+     - no energy report without a started cell, no channel word without a
+       readout request and no ``reg_ack`` without a request taken
+   * - partition
+     - ``eng_idle`` low while a cell is held and high otherwise, within
+       four cycles
+
+9.2 Resets and modes
+--------------------
+
+Each reset and mode rule of section 5 is covered by the runs given in the
+following table. The minimum lengths are those of section 5.3: 64
+``clk_core`` cycles and at least 4 ``clk_ring`` cycles for ``rst_core_n``,
+4 ``clk_ring`` cycles for ``rst_ring_n``. The partition's ``rst_n`` needs
+one edge in every flip-flop, and its bench applies one edge, or 64 where the
+table says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run
+     - Outcome checked
+   * - ``rst_core_n`` alone in mid-traffic on the streams
+     - ``ddm_top_tb +test=core_reset``: resets right after beat 0, 1, 31
+       and 63 of a cell, with staging full and the cube port holding beats,
+       in mid-frame, with beat 7 waiting and the next record in the skid
+       buffer, and after the sink took beats 0 to 2 of a record
+     - every record after the reset equals the model from the first cell
+       after the lead-in cell, a record cut by the reset is discarded by the
+       sink rule of the interface, ``FRAME_COUNT`` and ``STREAM_ERRORS``
+       restart at 0, and the frame totals after the reset are right
+   * - ``rst_core_n`` alone in mid-traffic on the ring
+     - ``+test=ring +seed=3 +verilator+rand+reset+2``: a reset of 192 core
+       cycles under 30 reads and 30 packets of other nodes, and requests
+       wholly inside a reset of 384 core cycles
+     - reads answered ok with the right data or answered reset, writes
+       inside the reset answered reset and not done, other nodes' packets
+       forwarded unchanged, registers at their reset values after it
+   * - ``rst_ring_n`` alone in mid-traffic on the ring
+     - ``+test=ring``: a reset at each byte of a forwarded packet, of a
+       request and of a 16-byte run, back to back and with gaps, and under
+       12 forwarded packets
+     - core registers kept, a write either done whole or not done, no
+       response or forwarded byte changed
+   * - ``rst_ring_n`` alone in mid-traffic on the streams
+     - ``+test=core_reset``: three resets at random points while records
+       flow and the totals are read
+     - every record and frame total as without the resets, ``THRESHOLD``
+       kept, reads whose responses were lost are repeated
+   * - ``rst_n`` alone in mid-traffic
+     - ``ddm_rx_tb +test=resets`` (``+case=workload +rx=3`` and
+       ``+case=targets +rx=6``): right after beat 29 of a cell, with a cell
+       running and one queued, at each edge from 40 before to 2 after the
+       energy report of hypothesis 6 (every pipeline stage of its
+       channels), 0 to 10 cycles after a readout request, and 0 to 7 cycles
+       after a factor read and a factor write
+     - no energy, channel word or acknowledge of the dropped work,
+       ``eng_idle`` high, a write acknowledged before the reset done, a
+       write cut before its acknowledge done or not at all, and the cells
+       staged after the reset computed right
+   * - access in the first cycle after ``rst_core_n`` ends
+     - ``+test=ring``: a read queued for the first ring cycle after a core
+       reset under traffic, and a read right behind each cut write of the
+       crossing sweeps; ``+test=core_reset``: registers written from the
+       first ring cycle after each reset, and a cube beat held valid over
+       the end of a reset
+     - answered reset until the ring side has seen the end of the reset
+       (at most 12 ring cycles), then answered normally; the beat is taken
+       and dropped with its lead-in cell
+   * - access in the first cycle after ``rst_ring_n`` ends
+     - ``+test=ring``: a ``THRESHOLD`` write whose header is sampled at edge
+       1 to 6 after ``rst_ring_n`` rises; ``+test=core_reset``: a read right
+       after each ring reset in traffic
+     - dropped whole (no response, register unchanged) at edges 1 to 3,
+       answered ok and done from edge 4
+   * - access in the first cycle after ``rst_n`` ends
+     - ``ddm_rx_tb +test=resets`` and ``+test=modes``: a factor read and chirp
+       0 of a cell in the first cycle after every reset
+     - the read is answered with the word held before the reset, because
+       the factor memories keep their contents, and the cell computes right
+   * - requests while ``rst_n`` is low
+     - ``ddm_rx_tb +test=resets``: ``reg_req``, ``go_valid`` and ``chn_req``
+       in the last cycle of a 64-cycle reset
+     - none is taken: no acknowledge, no energy, no channel word, and
+       ``eng_idle`` stays high
+   * - each reset at its minimum length
+     - every top run (``core_reset_pulse`` and ``ring_reset_pulse``), and
+       the partition runs above
+     - as in the rows above, at exactly the minimum length
+   * - both resets together
+     - every top run powers up with both resets from time 0, each at its
+       minimum length; ``+test=ring`` also applies both at random points in
+       traffic, each at its minimum length with a random phase
+     - every register at its reset value after each
+   * - each reset alone at its minimum length, at random points
+     - ``+test=ring``: the core reset alone and the ring reset alone, two
+       rounds each, at random points and phases in ring traffic
+     - registers reset after the core reset, kept after the ring reset
+   * - resets from a random start state
+     - ``+test=ring +seed=3 +verilator+rand+reset+2`` (both resets together);
+       ``ddm_rx_tb +test=resets`` and ``+test=modes`` with
+       ``+verilator+rand+reset+2`` (one edge of ``rst_n``)
+     - every port check of section 9.1 and every register reset value after
+       the power-up reset, then the whole run
+   * - reset in each cycle of a transfer between the clocks
+     - ``+test=ring``: ring reset at each ring cycle 8 to 22 of a
+       ``THRESHOLD`` write and at every second cycle of a broadcast factor
+       write, ring reset at ten points one core cycle apart in each of ring
+       cycles 8 to 13 of a write, core reset at each ring cycle 4 to 20 of a
+       factor write, and core reset at each core cycle of ring cycles 7 to
+       13 of a ``THRESHOLD`` write and of a factor write
+     - ring reset: up to cycle 10 the write is done or dropped, in every
+       partition alike, and from cycle 11 it is done; core reset: an access
+       answered ok is done, one answered reset is done or not, and nothing
+       changes after the reset ends
+   * - mode change from ``func`` to ``shift`` and back
+     - ``ddm_top_tb +test=core_reset`` and ``ddm_rx_tb +test=modes``: 300
+       cycles at the 10 ns shift period with ``scan_en`` high and random
+       ``scan_in`` while cells compute, then ``func`` again. The top then
+       applies the ring reset alone and the core reset alone. The partition
+       resets after the change in one round and across it in the other.
+     - every register at its reset value, factors loaded again, and every
+       record, frame total, energy and channel word right afterwards, with
+       cells back to back at 16,384 / LANES cycles
+
+A mode change has no function of its own. In the RTL, ``scan_en`` only holds
+the clock gates open, because the scan paths are inserted after placement,
+so the datapath registers behind the gates take a new value in every cycle
+of ``shift``. In a netlist every flip-flop takes its scan input. The state
+after a shift is therefore not defined, and the block is used again only
+after both resets. The runs above check that it then behaves as after a
+power-up, that the clock gates close again when ``scan_en`` falls, and that
+no port is judged while the state is not defined. Because gate-level
+simulation repeats every run on the stitched netlists, the same runs apply a
+real shift there.
+
+9.3 Items without a run
+-----------------------
+
+The following items of the reset and mode rules have no run, for the reason
+given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+   * - one reset alone from a random start, the other domain never reset
+     - the domain that was never reset runs from random state, which the
+       RTL's own assertions do not allow, and its outcome is not specified.
+       A random ring side can hold a request that the core side serves once
+       its own reset ends, so a core reset applied first does not leave the
+       registers at their reset values. Power-up resets both domains
+       together or the ring domain first. The mode change of the top comes
+       closest, with the ring reset alone and then the core reset alone from
+       the state that a shift leaves in a netlist.
+   * - scan shift through the chains
+     - the RTL has no scan path. The shift through every chain of the
+       netlists is simulated by ``scripts/scan_shift.sh``.
+   * - ``scan_out`` driven low in the RTL
+     - the benches also drive the stitched netlists, where ``scan_out``
+       carries the chains, so no run checks it
+   * - ``go_valid``, ``sel_valid`` or ``chn_req`` in the first cycle after
+       ``rst_n``
+     - the partition keeps no record of staged cells or results over a
+       reset, and the top starts no cell and reads no result then, so the
+       outcome is not specified
+   * - a reset that rises close to a clock edge
+     - the synchronizer may take the rise one edge later in silicon, which
+       moves every count above by one edge. Simulation resolves each rise at
+       one edge.

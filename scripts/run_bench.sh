@@ -10,8 +10,10 @@ cd "$(dirname "$0")/.."
 # Bench (top, rx, sram or all) and part of a run's plusargs to select runs
 which=${1:-all}
 pattern=${2:-}
-work=build/bench
-jobs=4
+
+# BENCH_DIR and BENCH_JOBS move the build and set Verilator's job count
+work=${BENCH_DIR:-build/bench}
+jobs=${BENCH_JOBS:-4}
 mkdir -p "$work"
 
 # ---------------------------------------------------------------------------
@@ -38,6 +40,10 @@ rx_runs=(
   "+test=cells +case=targets +rx=5"
   "+test=cells +case=saturation +rx=7"
   "+test=gaps +case=ties +rx=2"
+  "+test=resets +case=workload +rx=3 +verilator+rand+reset+2 +verilator+seed+7"
+  "+test=resets +case=targets +rx=6 +verilator+rand+reset+2 +verilator+seed+11"
+  "+test=modes +case=threshold +rx=1 +verilator+rand+reset+2 +verilator+seed+5"
+  "+test=meets +case=framing +rx=4"
 )
 
 memories="sim/fakeram7_128x64.sv sim/fakeram7_64x28.sv sim/fakeram_256x64.sv"

@@ -136,15 +136,21 @@ module ddm_rx_tb;
     $finish;
   endtask
 
+  // The clock runs at the shift period while shift_clock is set
+  localparam int SHIFT_PERIOD_PS = 10000;
+  localparam int SHIFT_CYCLES    = 300;
+
+  bit shift_clock = 1'b0;
+
   initial begin
     int  period_ps;
     real high_ns;
     real low_ns;
     wait (clock_on);
-    period_ps = int'(period_ns * 1000.0);
-    high_ns   = real'(period_ps / 2) / 1000.0;
-    low_ns    = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
+      period_ps = shift_clock ? SHIFT_PERIOD_PS : int'(period_ns * 1000.0);
+      high_ns   = real'(period_ps / 2) / 1000.0;
+      low_ns    = real'(period_ps - period_ps / 2) / 1000.0;
       #(low_ns);
       clk_core = 1'b1;
       #(high_ns);
@@ -281,8 +287,12 @@ module ddm_rx_tb;
   longint last_report       = -1000;
   longint last_go           = -1000;
 
+  // Set from a change to shift mode until the next reset, when the outputs
+  // follow the scan chains in a netlist
+  bit     in_shift          = 1'b0;
+
   always @(posedge clk_core) begin
-    if (rst_n && nrg_valid) begin
+    if (rst_n && nrg_valid && !in_shift) begin
       if (started.size() == 0) begin
         fail($sformatf("energy report of hypothesis %0d with no cell started", nrg_hyp));
       end else begin
@@ -311,7 +321,7 @@ module ddm_rx_tb;
 
   // eng_idle low while a cell is held, high once none is
   always @(posedge clk_core) begin
-    if (rst_n && cycle > RESET_CYCLES + IDLE_DELAY) begin
+    if (rst_n && cycle > RESET_CYCLES + IDLE_DELAY && !in_shift) begin
       if (held > 0 && cycle - last_go > IDLE_DELAY && eng_idle)
         fail($sformatf("eng_idle high with %0d cells held", held));
       if (held == 0 && cycle - last_report > IDLE_DELAY && cycle - last_go > IDLE_DELAY && !eng_idle)
@@ -329,7 +339,7 @@ module ddm_rx_tb;
   longint      channel_asked  = 0;
 
   always @(posedge clk_core) begin
-    if (rst_n) begin
+    if (rst_n && !in_shift) begin
       if (chn_valid) begin
         if (!channel_wanted || channel_count >= 4)
           fail("chn_valid high with no word outstanding");
@@ -348,13 +358,48 @@ module ddm_rx_tb;
   end
 
   // =========================================================================
+  // Reset monitor: outputs at their reset values after every edge in reset
+  // =========================================================================
+
+  bit reset_at_last_edge = 1'b0;
+  int resets_seen        = 0;
+
+  always @(posedge clk_core) begin
+    if (reset_at_last_edge && clock_on) begin
+      if (nrg_valid || chn_valid || reg_ack || reg_err || !eng_idle)
+        fail($sformatf("outputs after an edge in reset: nrg_valid %0d chn_valid %0d reg_ack %0d reg_err %0d eng_idle %0d",
+                       nrg_valid, chn_valid, reg_ack, reg_err, eng_idle));
+    end
+    reset_at_last_edge = !rst_n;
+  end
+
+  // =========================================================================
+  // Register bus monitor: no acknowledge without a request taken
+  // =========================================================================
+
+  int bus_outstanding = 0;
+
+  always @(posedge clk_core) begin
+    if (rst_n && !in_shift) begin
+      if (reg_ack) begin
+        if (bus_outstanding == 0)
+          fail("reg_ack with no request outstanding");
+        else
+          bus_outstanding--;
+      end
+      if (reg_req)
+        bus_outstanding++;
+    end
+  end
+
+  // =========================================================================
   // Spine actions
   // =========================================================================
 
-  task automatic reset_partition();
+  task automatic reset_partition(input int cycles = RESET_CYCLES);
     rst_n    = 1'b0;
     clock_on = 1'b1;
-    repeat (RESET_CYCLES) @(posedge clk_core);
+    repeat (cycles) @(posedge clk_core);
     @(negedge clk_core);
     rst_n = 1'b1;
     repeat (4) @(posedge clk_core);
@@ -362,7 +407,6 @@ module ddm_rx_tb;
 
   task automatic register_access(input bit write, input int transmitter, input int chirp, input logic [31:0] data,
                                  output bit refused, output logic [31:0] read_data);
-    int waited;
     @(negedge clk_core);
     reg_req   = 1'b1;
     reg_we    = write;
@@ -372,6 +416,12 @@ module ddm_rx_tb;
     reg_req   = 1'b0;
     reg_we    = 1'b0;
     reg_wdata = 32'(random_below(1 << 30));
+    finish_access(refused, read_data);
+  endtask
+
+  // Waits for the acknowledge of the request taken at the last edge
+  task automatic finish_access(output bit refused, output logic [31:0] read_data);
+    int waited;
     waited = 0;
     while (!reg_ack && waited < ACK_CYCLES) begin
       @(negedge clk_core);
@@ -411,8 +461,9 @@ module ddm_rx_tb;
       end
   endtask
 
-  task automatic send_cell(input int cell_index, input bit bank, input int slot, input int gap_percent);
-    for (int chirp = 0; chirp < CHIRPS; chirp++) begin
+  task automatic send_cell(input int cell_index, input bit bank, input int slot, input int gap_percent,
+                           input int first = 0, input int last = CHIRPS - 1);
+    for (int chirp = first; chirp <= last; chirp++) begin
       @(negedge clk_core);
       while (gap_percent > 0 && random_below(100) < gap_percent) begin
         smp_valid = 1'b0;
@@ -582,6 +633,456 @@ module ddm_rx_tb;
       fail($sformatf("factor P[2][33] reads %h after a refused write, expected %h", data, factor(2, 33)));
   endtask
 
+  // =========================================================================
+  // Resets in traffic
+  // =========================================================================
+
+  // The partition reset needs one edge in every flip-flop. At the top it
+  // lasts at least as long as the core reset at the pin.
+  localparam int RESET_SHORT = 1;
+  localparam int RESET_LONG  = 64;
+  localparam int HYP_CYCLES  = CELL_CYCLES / HYPS;
+
+  logic [23:0] factor_shadow [0:TX*CHIRPS-1];
+  int          reset_cells   = 0;
+  int          next_cell     = 0;
+
+  function automatic bit cell_bank(input int cell_index);
+    return 1'((cell_index / 4) % 2);
+  endfunction
+
+  function automatic int cell_slot(input int cell_index);
+    return cell_index % 4;
+  endfunction
+
+  function automatic int take_cell();
+    int cell_index;
+    cell_index = next_cell;
+    next_cell  = (next_cell + 1) % reset_cells;
+    return cell_index;
+  endfunction
+
+  // Holds rst_n low for cycles edges from this negative edge, with every
+  // input idle. A reset drops every cell, readout and bus request, so the
+  // monitors forget theirs.
+  task automatic reset_now(input int cycles);
+    rst_n           = 1'b0;
+    smp_valid       = 1'b0;
+    go_valid        = 1'b0;
+    sel_valid       = 1'b0;
+    chn_req         = 1'b0;
+    reg_req         = 1'b0;
+    started.delete();
+    held            = 0;
+    next_hypothesis = 0;
+    channel_wanted  = 1'b0;
+    channel_count   = 0;
+    bus_outstanding = 0;
+    in_shift        = 1'b0;
+    resets_seen++;
+    repeat (cycles) @(negedge clk_core);
+  endtask
+
+  // Ends the reset with a factor read and chirp 0 of a cell in the first
+  // cycle after it, then sends the rest of the cell
+  task automatic release_with_access(input int cell_index, input int avoid, input bit factors_known = 1'b1);
+    int          word;
+    bit          refused;
+    logic [31:0] data;
+    word = int'(random_below(TX * CHIRPS));
+    if (word == avoid)
+      word = (word + 1) % (TX * CHIRPS);
+
+    rst_n     = 1'b1;
+    reg_req   = 1'b1;
+    reg_we    = 1'b0;
+    reg_addr  = 8'(word);
+    reg_wdata = 32'(random_below(1 << 30));
+    smp_valid = 1'b1;
+    smp_bank  = cell_bank(cell_index);
+    smp_slot  = 2'(cell_slot(cell_index));
+    smp_chirp = 6'd0;
+    smp_data  = beat_mem[cell_start[cell_index]][32 * receiver +: 32];
+
+    fork
+      send_cell(cell_index, cell_bank(cell_index), cell_slot(cell_index), 0, 1, CHIRPS - 1);
+      begin
+        @(negedge clk_core);
+        reg_req = 1'b0;
+        finish_access(refused, data);
+        if (refused || (factors_known && data !== {8'h00, factor_shadow[word]}))
+          fail($sformatf("factor word %0d reads %h (refused %0d) in the first cycle after a reset, expected %h",
+                         word, data, refused, factor_shadow[word]));
+      end
+    join
+  endtask
+
+  // Drives a start from this negative edge for one cycle
+  task automatic start_now(input int cell_index);
+    go_valid = 1'b1;
+    go_bank  = cell_bank(cell_index);
+    go_slot  = 2'(cell_slot(cell_index));
+    go_rbank = 1'(cell_index % 2);
+    started.push_back(cell_index);
+    held++;
+    last_go = cycle;
+    @(negedge clk_core);
+    go_valid = 1'b0;
+  endtask
+
+  // Starts a staged cell, waits for its 64 energies and reads its channels
+  task automatic compute_cell(input int cell_index);
+    int done_before;
+    done_before = cells_done;
+    start_cell(cell_index);
+    while (cells_done == done_before)
+      @(negedge clk_core);
+    read_channels(cell_index, int'(record_mem[8 * cell_index][229:224]));
+  endtask
+
+  task automatic run_resets();
+    int cell_index;
+    int queued_cell;
+
+    // From the simulator's start state, at the minimum length
+    reset_partition(RESET_SHORT);
+    load_case();
+    reset_cells = cells_of_set_zero();
+    if (reset_cells < 4) begin
+      fail("the case needs at least four cells");
+      return;
+    end
+    watchdog_cycles = 2000000;
+    load_factors();
+    for (int word = 0; word < TX * CHIRPS; word++)
+      factor_shadow[word] = factor(word / CHIRPS, word % CHIRPS);
+
+    // Reset right after beat 29 of a cell
+    cell_index = take_cell();
+    send_cell(cell_index, cell_bank(cell_index), cell_slot(cell_index), 0, 0, 29);
+    reset_now(RESET_SHORT);
+    release_with_access(cell_index, -1);
+    compute_cell(cell_index);
+    note("reset while samples are written");
+
+    // Reset in mid-cell with a start queued: neither cell may report
+    cell_index  = take_cell();
+    queued_cell = take_cell();
+    send_cell(cell_index, cell_bank(cell_index), cell_slot(cell_index), 0);
+    send_cell(queued_cell, cell_bank(queued_cell), cell_slot(queued_cell), 0);
+    start_cell(cell_index);
+    start_cell(queued_cell);
+    repeat (CELL_CYCLES / 3) @(negedge clk_core);
+    reset_now(RESET_LONG);
+    cell_index = take_cell();
+    release_with_access(cell_index, -1);
+    repeat (3 * HYP_CYCLES) @(negedge clk_core);
+    compute_cell(cell_index);
+    note("reset with a cell running and one queued");
+
+    // Reset at each edge from 40 before to 2 after the energy report of
+    // hypothesis 6, which covers every pipeline stage of its channels. The
+    // cell staged after each reset is the one cut at the next.
+    cell_index = take_cell();
+    send_cell(cell_index, cell_bank(cell_index), cell_slot(cell_index), 0);
+    for (int edge_offset = -40; edge_offset <= 2; edge_offset++) begin
+      start_cell(cell_index);
+      wait (next_hypothesis == 6);
+      @(negedge clk_core);
+      repeat (HYP_CYCLES + edge_offset - 1) @(negedge clk_core);
+      reset_now((edge_offset % 8 == 0) ? RESET_LONG : RESET_SHORT);
+      cell_index = take_cell();
+      release_with_access(cell_index, -1);
+      if (edge_offset % 6 == 0)
+        compute_cell(cell_index);
+    end
+    note("reset at each edge of a hypothesis end");
+
+    // Reset 0 to 10 cycles after a readout request, through its four words
+    for (int delay = 0; delay <= 10; delay++) begin
+      compute_cell(cell_index);
+      @(negedge clk_core);
+      sel_valid = 1'b1;
+      sel_bank  = 1'(cell_index % 2);
+      sel_hyp   = record_mem[8 * cell_index][229:224];
+      @(negedge clk_core);
+      sel_valid      = 1'b0;
+      chn_req        = 1'b1;
+      chn_bank       = 1'(cell_index % 2);
+      channel_count  = 0;
+      channel_wanted = 1'b1;
+      channel_asked  = cycle;
+      @(negedge clk_core);
+      chn_req = 1'b0;
+      repeat (delay) @(negedge clk_core);
+      reset_now(RESET_SHORT);
+      cell_index = take_cell();
+      release_with_access(cell_index, -1);
+    end
+    note("reset during a readout");
+
+    // Reset 0 to 7 cycles after a factor read or write request. A write
+    // acknowledged before the reset is done, else it is done or not at all.
+    for (int delay = 0; delay <= 7; delay++) begin
+      for (int write = 0; write < 2; write++) begin
+        int          word;
+        logic [23:0] value;
+        bit          acknowledged;
+        bit          refused;
+        logic [31:0] data;
+        word  = int'(random_below(TX * CHIRPS));
+        value = 24'(random_below(1 << 24));
+        @(negedge clk_core);
+        reg_req   = 1'b1;
+        reg_we    = 1'(write);
+        reg_addr  = 8'(word);
+        reg_wdata = {8'h00, value};
+        @(negedge clk_core);
+        reg_req = 1'b0;
+        acknowledged = 1'b0;
+        repeat (delay) begin
+          @(negedge clk_core);
+          acknowledged = acknowledged || reg_ack;
+        end
+        reset_now(RESET_SHORT);
+        cell_index = take_cell();
+        release_with_access(cell_index, word);
+        register_access(1'b0, word / CHIRPS, word % CHIRPS, 32'h0, refused, data);
+        if (refused)
+          fail("factor read refused while idle after a reset");
+        else if (write == 1 && acknowledged && data[23:0] !== value)
+          fail($sformatf("factor write acknowledged before a reset was lost: word %0d reads %h, expected %h",
+                         word, data, value));
+        else if (write == 1 && data[23:0] !== value && data[23:0] !== factor_shadow[word])
+          fail($sformatf("factor write cut by a reset leaves word %0d at %h, expected %h or %h", word, data,
+                         factor_shadow[word], value));
+        else if (write == 0 && data[23:0] !== factor_shadow[word])
+          fail($sformatf("factor read cut by a reset changed word %0d to %h", word, data));
+
+        // The case factor back, for the cells that follow
+        register_access(1'b1, word / CHIRPS, word % CHIRPS, {8'h00, factor(word / CHIRPS, word % CHIRPS)},
+                        refused, data);
+        factor_shadow[word] = factor(word / CHIRPS, word % CHIRPS);
+      end
+    end
+    note("reset during register accesses");
+
+    // Requests in the last cycle of a reset are not taken: no cell starts,
+    // no word is read and no request is acknowledged
+    reset_now(RESET_LONG - 1);
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = 8'd77;
+    go_valid = 1'b1;
+    go_bank  = cell_bank(cell_index);
+    go_slot  = 2'(cell_slot(cell_index));
+    go_rbank = 1'(cell_index % 2);
+    chn_req  = 1'b1;
+    chn_bank = 1'b0;
+    @(negedge clk_core);
+    reg_req  = 1'b0;
+    go_valid = 1'b0;
+    chn_req  = 1'b0;
+    cell_index = take_cell();
+    release_with_access(cell_index, -1);
+    repeat (3 * HYP_CYCLES) @(negedge clk_core);
+    note("requests in the last cycle of a reset");
+
+    // Back to back after the resets, at the cell rate
+    queued_cell = take_cell();
+    send_cell(queued_cell, cell_bank(queued_cell), cell_slot(queued_cell), 0);
+    start_cell(cell_index);
+    start_cell(queued_cell);
+    while (started.size() > 0)
+      @(negedge clk_core);
+    if (first_report[queued_cell] - first_report[cell_index] != longint'(CELL_CYCLES))
+      fail($sformatf("cells back to back after resets report %0d cycles apart, expected %0d",
+                     first_report[queued_cell] - first_report[cell_index], CELL_CYCLES));
+    read_channels(cell_index, int'(record_mem[8 * cell_index][229:224]));
+    read_channels(queued_cell, int'(record_mem[8 * queued_cell][229:224]));
+    note($sformatf("%0d resets, %0d cells computed", resets_seen, cells_done));
+  endtask
+
+  // =========================================================================
+  // Mode changes
+  // =========================================================================
+
+  // Shift mode with the clock at the shift period. In the RTL scan_en only
+  // holds the clock gates open, and in a netlist every flip-flop takes its
+  // scan input, so the outputs are not judged until the next reset.
+  task automatic shift_now();
+    in_shift    = 1'b1;
+    scan_en     = 1'b1;
+    shift_clock = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk_core);
+      scan_in = 4'(random_below(16));
+    end
+  endtask
+
+  task automatic run_modes();
+    int cell_index;
+    int queued_cell;
+
+    reset_partition(RESET_SHORT);
+    load_case();
+    reset_cells = cells_of_set_zero();
+    if (reset_cells < 4) begin
+      fail("the case needs at least four cells");
+      return;
+    end
+    watchdog_cycles = 1000000;
+    load_factors();
+    for (int word = 0; word < TX * CHIRPS; word++)
+      factor_shadow[word] = factor(word / CHIRPS, word % CHIRPS);
+
+    // Shift in mid-cell with a start queued, back to func, then a reset
+    for (int round = 0; round < 2; round++) begin
+      cell_index  = take_cell();
+      queued_cell = take_cell();
+      send_cell(cell_index, cell_bank(cell_index), cell_slot(cell_index), 0);
+      send_cell(queued_cell, cell_bank(queued_cell), cell_slot(queued_cell), 0);
+      start_cell(cell_index);
+      start_cell(queued_cell);
+      repeat (CELL_CYCLES / 2) @(negedge clk_core);
+      shift_now();
+
+      // The first round leaves shift before the reset, the second resets
+      // in shift and leaves it during the reset
+      if (round == 0) begin
+        scan_en = 1'b0;
+        @(negedge clk_core);
+        shift_clock = 1'b0;
+        repeat (10) @(negedge clk_core);
+        reset_now(RESET_SHORT);
+      end else begin
+        reset_now(2);
+        scan_en     = 1'b0;
+        shift_clock = 1'b0;
+        reset_now(RESET_LONG);
+      end
+
+      // The memories may have been written in shift
+      cell_index = take_cell();
+      release_with_access(cell_index, -1, 1'b0);
+      load_factors();
+      compute_cell(cell_index);
+      note($sformatf("mode change %0d: shift, reset, cell computed", round));
+    end
+
+    // Back to back at the cell rate after the mode changes
+    cell_index  = take_cell();
+    queued_cell = take_cell();
+    send_cell(cell_index, cell_bank(cell_index), cell_slot(cell_index), 0);
+    send_cell(queued_cell, cell_bank(queued_cell), cell_slot(queued_cell), 0);
+    start_cell(cell_index);
+    start_cell(queued_cell);
+    while (started.size() > 0)
+      @(negedge clk_core);
+    if (first_report[queued_cell] - first_report[cell_index] != longint'(CELL_CYCLES))
+      fail($sformatf("cells back to back after mode changes report %0d cycles apart, expected %0d",
+                     first_report[queued_cell] - first_report[cell_index], CELL_CYCLES));
+    read_channels(cell_index, int'(record_mem[8 * cell_index][229:224]));
+    read_channels(queued_cell, int'(record_mem[8 * queued_cell][229:224]));
+  endtask
+
+  // =========================================================================
+  // Requests that meet
+  // =========================================================================
+
+  // A factor request in the cycle before a start is served, and one in the
+  // cycle of a start is refused. A decision that comes with a readout
+  // request of its bank is the one read.
+  task automatic run_meets();
+    int          cell_index;
+    int          other_cell;
+    bit          refused;
+    logic [31:0] data;
+
+    reset_partition(RESET_SHORT);
+    load_case();
+    reset_cells = cells_of_set_zero();
+    if (reset_cells < 4) begin
+      fail("the case needs at least four cells");
+      return;
+    end
+    watchdog_cycles = 400000;
+    load_factors();
+
+    // Factor read in the cycle before a start
+    cell_index = take_cell();
+    send_cell(cell_index, cell_bank(cell_index), cell_slot(cell_index), 0);
+    @(negedge clk_core);
+    reg_req  = 1'b1;
+    reg_we   = 1'b0;
+    reg_addr = {2'd1, 6'd20};
+    @(negedge clk_core);
+    reg_req = 1'b0;
+    start_now(cell_index);
+    finish_access(refused, data);
+    if (refused || data !== {8'h00, factor(1, 20)})
+      fail($sformatf("factor read a cycle before a start reads %h (refused %0d), expected %h", data, refused,
+                     factor(1, 20)));
+    while (started.size() > 0)
+      @(negedge clk_core);
+
+    // Factor write in the cycle of a start
+    other_cell = take_cell();
+    send_cell(other_cell, cell_bank(other_cell), cell_slot(other_cell), 0);
+    @(negedge clk_core);
+    reg_req   = 1'b1;
+    reg_we    = 1'b1;
+    reg_addr  = {2'd1, 6'd20};
+    reg_wdata = 32'h00AB_CDEF;
+    start_now(other_cell);
+    reg_req = 1'b0;
+    reg_we  = 1'b0;
+    finish_access(refused, data);
+    if (!refused)
+      fail("factor write in the cycle of a start was not refused");
+    while (started.size() > 0)
+      @(negedge clk_core);
+    register_access(1'b0, 1, 20, 32'h0, refused, data);
+    if (refused || data !== {8'h00, factor(1, 20)})
+      fail($sformatf("factor word after a refused write reads %h (refused %0d), expected %h", data, refused,
+                     factor(1, 20)));
+    read_channels(other_cell, int'(record_mem[8 * other_cell][229:224]));
+
+    // Decision and readout request in one cycle, for the same bank and
+    // for the other one
+    for (int same = 1; same >= 0; same--) begin
+      int          hypothesis;
+      int          read_cell;
+      hypothesis = int'(random_below(HYPS));
+      read_cell  = same ? cell_index : other_cell;
+      @(negedge clk_core);
+      sel_valid      = 1'b1;
+      sel_bank       = 1'(cell_index % 2);
+      sel_hyp        = 6'(hypothesis);
+      chn_req        = 1'b1;
+      chn_bank       = 1'(read_cell % 2);
+      channel_count  = 0;
+      channel_wanted = 1'b1;
+      channel_asked  = cycle;
+      @(negedge clk_core);
+      sel_valid = 1'b0;
+      chn_req   = 1'b0;
+      while (channel_count < 4)
+        @(negedge clk_core);
+      channel_wanted = 1'b0;
+      for (int t = 0; t < TX; t++) begin
+        logic [47:0] wanted;
+        int          read_hypothesis;
+        read_hypothesis = same ? hypothesis : int'(record_mem[8 * other_cell][229:224]);
+        wanted = channel_mem[((read_cell * HYPS + read_hypothesis) * RX + receiver) * TX + t];
+        if (channel_words[t] !== wanted)
+          fail($sformatf("readout with a decision in the same cycle (%s bank): transmitter %0d channel %h, expected %h",
+                         same ? "same" : "other", t, channel_words[t], wanted));
+      end
+    end
+    note("requests that meet checked");
+  endtask
+
   function automatic void set_watchdog(input int cells);
     watchdog_cycles = longint'(cells) * (CELL_CYCLES + gap_cycles + 2000) + 100000;
   endfunction
@@ -600,6 +1101,12 @@ module ddm_rx_tb;
       fail($sformatf("receiver %0d out of range", receiver));
     else if (test_name == "cells" || test_name == "gaps")
       run_cells();
+    else if (test_name == "resets")
+      run_resets();
+    else if (test_name == "modes")
+      run_modes();
+    else if (test_name == "meets")
+      run_meets();
     else
       fail($sformatf("unknown test %s", test_name));
     finish_bench();

@@ -25,6 +25,8 @@ module ddm_top_tb;
   localparam int CORE_RESET_CYCLES = 64;
   localparam int RING_RESET_CYCLES = 4;
   localparam int ARMING_MARGIN     = 4;
+  localparam int SHIFT_PERIOD_PS   = 10000;
+  localparam int SHIFT_CYCLES      = 300;
 
   localparam logic [3:0] OP_READ        = 4'h1;
   localparam logic [3:0] OP_WRITE       = 4'h2;
@@ -125,6 +127,7 @@ module ddm_top_tb;
   real             watchdog_ns    = 1.0e6;
   int              errors         = 0;
   longint unsigned random_state   = 64'h2545_F491_4F6C_DD1D;
+  string           waiting_for    = "the start";
 
   function automatic void fail(input string text);
     errors++;
@@ -158,16 +161,19 @@ module ddm_top_tb;
   longint ring_cycle = 0;
   bit     clocks_on  = 1'b0;
 
+  // The core clock runs at the shift period while shift_clock is set
+  bit shift_clock = 1'b0;
+
   initial begin
     int  period_ps;
     real high_ns;
     real low_ns;
 
     wait (clocks_on);
-    period_ps = int'(period_ns * 1000.0);
-    high_ns   = real'(period_ps / 2) / 1000.0;
-    low_ns    = real'(period_ps - period_ps / 2) / 1000.0;
     forever begin
+      period_ps = shift_clock ? SHIFT_PERIOD_PS : int'(period_ns * 1000.0);
+      high_ns   = real'(period_ps / 2) / 1000.0;
+      low_ns    = real'(period_ps - period_ps / 2) / 1000.0;
       #(low_ns);
       clk_core = 1'b1;
       #(high_ns);
@@ -194,7 +200,8 @@ module ddm_top_tb;
   initial begin
     wait (clocks_on);
     #(watchdog_ns);
-    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    fail($sformatf("watchdog: test %s still running after %0.0f ns, waiting for %s, %s", test_name, watchdog_ns,
+                   waiting_for, progress()));
     finish_bench();
   end
 
@@ -641,6 +648,10 @@ module ddm_top_tb;
     core_resets++;
     resync_pending = 1'b1;
   end
+
+  int ring_resets = 0;
+
+  always @(negedge rst_ring_n) ring_resets++;
 
   // =========================================================================
   // Cube source
@@ -1276,7 +1287,8 @@ module ddm_top_tb;
   // Phase-center totals through the ring
   // =========================================================================
 
-  bit phase_reader_on = 1'b0;
+  bit phase_reader_on   = 1'b0;
+  bit phase_reader_idle = 1'b1;
 
   task automatic read_totals(output longint signed totals [0:7], output bit complete);
     logic [7:0]  status;
@@ -1301,7 +1313,9 @@ module ddm_top_tb;
     forever begin
       int generation;
       int resets;
+      phase_reader_idle = 1'b1;
       wait (phase_reader_on && !resync_pending && frames_read < expect_frames);
+      phase_reader_idle = 1'b0;
       generation = expect_generation;
       resets     = core_resets;
 
@@ -1312,13 +1326,16 @@ module ddm_top_tb;
         longint signed totals [0:7];
         bit            complete;
         int            frame;
+        int            rings;
 
         frame = frames_read;
+        rings = ring_resets;
         access(OP_READ, ADDR_FRAME_COUNT, 32'h0, status, count);
         if (generation != expect_generation || resets != core_resets)
           break;
         if (status != STATUS_OK) begin
-          fail($sformatf("FRAME_COUNT read answered %s", status_name(status)));
+          if (status != STATUS_LOST || rings == ring_resets)
+            fail($sformatf("FRAME_COUNT read answered %s", status_name(status)));
           continue;
         end
         if (count == 32'(frame))
@@ -1333,7 +1350,9 @@ module ddm_top_tb;
         access(OP_READ, ADDR_FRAME_COUNT, 32'h0, status, count);
         if (generation != expect_generation || resets != core_resets)
           break;
-        if (!complete || status != STATUS_OK) begin
+        if ((!complete || status != STATUS_OK) && rings != ring_resets) begin
+          continue;
+        end else if (!complete || status != STATUS_OK) begin
           fail("phase total read refused without a core reset");
         end else if (count != 32'(frame + 1)) begin
           fail($sformatf("frame end %0d came while frame %0d was read", count, frame + 1));
@@ -1354,6 +1373,79 @@ module ddm_top_tb;
   endtask
 
   initial phase_reader();
+
+  // =========================================================================
+  // Phase totals read while frames end
+  // =========================================================================
+
+  // Reads the 16 total words again and again between FRAME_COUNT reads. A
+  // frame end copies every total in one cycle, so the words of one sweep
+  // are the totals of the frame before it, then those of the new frame.
+  bit sweeper_on       = 1'b0;
+  bit sweeper_running  = 1'b0;
+  int sweeps_done      = 0;
+  int sweeps_straddled = 0;
+
+  function automatic logic [31:0] total_word(input int frames_ended, input int word);
+    longint signed total;
+    total = (frames_ended == 0) ? 0 : expect_total[frames_ended - 1][word / 2];
+    return (word % 2 == 1) ? total[63:32] : total[31:0];
+  endfunction
+
+  task automatic total_sweeper();
+    logic [7:0]  status;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    sweeper_running = 1'b1;
+    access(OP_READ, ADDR_FRAME_COUNT, 32'h0, status, count_before);
+    if (status != STATUS_OK)
+      fail($sformatf("FRAME_COUNT read answered %s", status_name(status)));
+    while (sweeper_on) begin
+      logic [31:0] words [16];
+      bit          moved;
+      bit          old_seen_after;
+      for (int word = 0; word < 16; word++) begin
+        access(OP_READ, ADDR_PHASE + 16'(word), 32'h0, status, words[word]);
+        if (status != STATUS_OK)
+          fail($sformatf("phase word %0d read answered %s", word, status_name(status)));
+      end
+      access(OP_READ, ADDR_FRAME_COUNT, 32'h0, status, count_after);
+      if (status != STATUS_OK)
+        fail($sformatf("FRAME_COUNT read answered %s", status_name(status)));
+      sweeps_done++;
+
+      if (count_after != count_before && count_after != count_before + 1) begin
+        fail($sformatf("FRAME_COUNT went from %0d to %0d in one sweep of the totals", count_before, count_after));
+      end else if (int'(count_after) > expect_frames) begin
+        fail($sformatf("FRAME_COUNT %0d beyond the %0d frames expected", count_after, expect_frames));
+      end else if ((count_before > 0 && !expect_known[count_before - 1])
+                   || (count_after > 0 && !expect_known[count_after - 1])) begin
+        fail("sweep over a frame with an altered cell, whose totals are not known");
+      end else begin
+        moved          = 1'b0;
+        old_seen_after = 1'b0;
+        for (int word = 0; word < 16; word++) begin
+          logic [31:0] old_word;
+          logic [31:0] new_word;
+          old_word = total_word(int'(count_before), word);
+          new_word = total_word(int'(count_after), word);
+          if (words[word] == old_word && words[word] != new_word && moved)
+            old_seen_after = 1'b1;
+          else if (words[word] == new_word && words[word] != old_word)
+            moved = 1'b1;
+          else if (words[word] != old_word && words[word] != new_word)
+            fail($sformatf("phase word %0d reads %h between frame counts %0d and %0d, expected %h or %h", word,
+                           words[word], count_before, count_after, old_word, new_word));
+        end
+        if (old_seen_after)
+          fail($sformatf("phase words of frame %0d read after words of frame %0d", count_before, count_after));
+        if (moved && words[0] == total_word(int'(count_before), 0))
+          sweeps_straddled++;
+      end
+      count_before = count_after;
+    end
+    sweeper_running = 1'b0;
+  endtask
 
   // =========================================================================
   // Common steps
@@ -1407,13 +1499,21 @@ module ddm_top_tb;
   endtask
 
   task automatic finish_stream(input string what);
+    waiting_for = {"the records of ", what};
     wait_records(expect_records);
+    waiting_for = {"the frame ends of ", what};
     wait_frames();
+    waiting_for = {"the end of ", what};
     expect_quiet(CELL_CYCLES + 2000);
     reg_expect(ADDR_STREAM_ERRORS, {16'(expect_extra), 16'(expect_short)}, {"STREAM_ERRORS after ", what});
     reg_expect(ADDR_FRAME_COUNT, 32'(expect_frames), {"FRAME_COUNT after ", what});
     note($sformatf("%s: %0d records and %0d frame ends checked", what, sink_done, frames_read));
   endtask
+
+  function automatic string progress();
+    return $sformatf("%0d of %0d records and %0d of %0d frame ends in, %0d ring entries queued", sink_done,
+                     expect_records, frames_read, expect_frames, ring_queue.size());
+  endfunction
 
   // Mean cycles between record starts from record first to record last
   function automatic real record_spacing(input int first, input int last);
@@ -1662,13 +1762,28 @@ module ddm_top_tb;
     note($sformatf("six markers behind two waiting records: %0d frame ends", expect_frames));
   endtask
 
-  // A case streamed with random gaps on both sides
+  // A case streamed with random gaps on both sides. The threshold case also
+  // reads the totals without a pause while its frames end.
   task automatic test_case(input string name, input int source_gap_percent, input int sink_gap_percent);
     watchdog_ns = 200000.0;
     start_case(name);
     reg_write(ADDR_CTRL, 32'h1);
     stream_case(source_gap_percent, sink_gap_percent);
+    if (name == "threshold") begin
+      sweeper_on = 1'b1;
+      fork
+        total_sweeper();
+      join_none
+    end
     finish_stream(name);
+    if (name == "threshold") begin
+      sweeper_on = 1'b0;
+      wait (!sweeper_running);
+      note($sformatf("%0d sweeps of the totals, %0d with a frame end between their words", sweeps_done,
+                     sweeps_straddled));
+      if (sweeps_done == 0)
+        fail("no sweep of the totals finished");
+    end
   endtask
 
   // Frame-end stop, factor rewrite between frames, busy answers while running
@@ -1958,6 +2073,27 @@ module ddm_top_tb;
     wait (sink_in_record && sink_beat == 3);
     core_reset_in_traffic("after beats 0 to 2 of a record");
 
+    // Ring resets alone while records flow and the totals are read. Core
+    // state is kept, and the first access after each is answered ok or,
+    // when it starts within three cycles of the release, not at all.
+    source_hold_at_cell = 1'b0;
+    wait_records(sink_done + 1);
+    for (int index = 0; index < 3; index++) begin
+      logic [31:0] data;
+      logic [7:0]  status;
+      repeat (300 + random_below(CELL_CYCLES)) @(posedge clk_core);
+      ring_reset_pulse();
+      status = STATUS_LOST;
+      for (int attempt = 0; attempt < 3 && status == STATUS_LOST; attempt++)
+        access(OP_READ, ADDR_THRESHOLD, 32'h0, status, data);
+      if (status != STATUS_OK)
+        fail($sformatf("first read after a ring reset in traffic answered %s", status_name(status)));
+      else if (data != case_threshold)
+        fail($sformatf("THRESHOLD reads %h after a ring reset in traffic, expected %h", data, case_threshold));
+    end
+    wait_records(sink_done + 1);
+    note($sformatf("ring resets in traffic, %0d records so far", sink_total));
+
     // Last pass after the source's stop: one beat dropped, one repeated at
     // the end of a cell and one repeated in the middle of a cell
     wait_source_at_cell();
@@ -1980,6 +2116,89 @@ module ddm_top_tb;
     if (sink_discards == 0)
       fail("no record was cut by a reset, so the sink rule was not exercised");
     finish_stream("core resets");
+    mode_change_in_traffic();
+  endtask
+
+  // Waits until the core side answers after a core reset
+  task automatic wait_core_side();
+    logic [7:0]  status;
+    logic [31:0] data;
+    status = STATUS_RESET;
+    while (status == STATUS_RESET || status == STATUS_LOST) begin
+      access(OP_READ, ADDR_ID, 32'h0, status, data);
+      if (status == STATUS_RESET && ring_cycle - ring_release_cycle > RING_RESET_CYCLES + 8 + 2 * RING_DELAY) begin
+        fail($sformatf("still answered reset %0d ring cycles after the core reset ended",
+                       ring_cycle - ring_release_cycle));
+        return;
+      end
+    end
+    if (status != STATUS_OK)
+      fail($sformatf("ID read after a core reset answered %s", status_name(status)));
+  endtask
+
+  // Shift mode in mid-traffic, then the ring reset alone and the core reset
+  // alone. In the RTL scan_en only holds the clock gates open, and in a
+  // netlist it shifts every chain, so no port is judged until the resets
+  // have ended. The factors are loaded again, because a shift can write the
+  // memories.
+  task automatic mode_change_in_traffic();
+    int pass_start;
+    wait_source_at_cell();
+    stream_length = source_next;
+    pass_start    = source_next;
+    stream_add_range(CHIRPS, case_beats - 1);
+    reframe();
+    source_limit = stream_length;
+    source_hold_at_cell = 1'b0;
+
+    // Source at a cell boundary two cells into the pass, so that both cells
+    // compute through the shift, sink and ring quiet
+    source_limit = cells_after(pass_start, 2);
+    while (source_next < source_limit)
+      @(posedge clk_core);
+    wait_source_at_cell();
+    source_limit = stream_length;
+    sink_blocked_until = core_cycle + 1000000000;
+    phase_reader_on    = 1'b0;
+    wait (phase_reader_idle);
+    ring_idle();
+    repeat (40) @(posedge clk_ring);
+
+    @(negedge clk_core);
+    core_checks_on = 1'b0;
+    ring_checks_on = 1'b0;
+    scan_en        = 1'b1;
+    shift_clock    = 1'b1;
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk_core);
+      scan_in = {10'(random_below(1 << 10)), 30'(random_below(1 << 30))};
+    end
+    scan_en = 1'b0;
+    scan_in = '0;
+    @(negedge clk_core);
+    shift_clock = 1'b0;
+    repeat (10) @(negedge clk_core);
+    note($sformatf("%0d cycles in shift, %0d records before", SHIFT_CYCLES, sink_total));
+
+    ring_reset_pulse();
+    repeat (8) @(posedge clk_ring);
+    core_reset_pulse();
+    @(posedge clk_ring);
+    wait_core_side();
+    check_reset_values("after a mode change");
+    reg_expect(ADDR_STATUS, 32'h1, "STATUS after a mode change");
+
+    load_factors(0);
+    program_registers();
+    reg_write(ADDR_CTRL, 32'h1);
+    phase_reader_on     = 1'b1;
+    sink_blocked_until  = 0;
+    source_hold_at_cell = 1'b0;
+
+    // The expectations restart at the first beat taken after the reset
+    while (resync_pending)
+      @(posedge clk_core);
+    finish_stream("mode change");
   endtask
 
   // =========================================================================
@@ -2291,6 +2510,150 @@ module ddm_top_tb;
     check_shadows("after core resets in crossings");
   endtask
 
+  // Ring reset, then a THRESHOLD write whose header is sampled at edge
+  // header_edge after rst_ring_n rises. A packet that starts in the cycle of
+  // the rise or in either of the two after it (edges 1 to 3) is dropped
+  // whole, and from edge 4 it is answered.
+  task automatic ring_reset_first_cycles();
+    for (int header_edge = 1; header_edge <= 6; header_edge++) begin
+      int          request;
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [7:0]  status;
+      logic [31:0] echo;
+      ring_idle();
+      value = 32'h00B0_0000 + 32'(header_edge);
+
+      // The driver pops an entry at each edge and the node samples it at the
+      // next, so the packet is queued one cycle before the release
+      @(negedge clk_ring);
+      rst_ring_n = 1'b0;
+      repeat (RING_RESET_CYCLES - 1) @(negedge clk_ring);
+      ring_push_idle(header_edge - 1);
+      request = ring_send(RING_NODE_ID, OP_WRITE, ADDR_THRESHOLD, value, 1);
+      @(negedge clk_ring);
+      rst_ring_n = 1'b1;
+
+      ring_wait(request, status, echo);
+      read_threshold(data);
+      if (header_edge <= 3) begin
+        if (status != STATUS_LOST)
+          fail($sformatf("write whose header came %0d edges after a ring reset answered %s, expected no response",
+                         header_edge, status_name(status)));
+        if (data != shadow_threshold)
+          fail($sformatf("write whose header came %0d edges after a ring reset changed THRESHOLD to %h",
+                         header_edge, data));
+      end else begin
+        if (status != STATUS_OK)
+          fail($sformatf("write whose header came %0d edges after a ring reset answered %s, expected ok",
+                         header_edge, status_name(status)));
+        if (data != value)
+          fail($sformatf("write whose header came %0d edges after a ring reset left THRESHOLD at %h, expected %h",
+                         header_edge, data, value));
+      end
+      shadow_threshold = data;
+    end
+    ring_idle();
+    check_shadows("after packets right behind ring resets");
+  endtask
+
+  // Core reset asserted in each core cycle from ring cycle 7 to 13 of a
+  // write (decoded at 8), over the whole handshake. An access answered ok
+  // is done, one answered reset is done or not, and nothing changes after
+  // the reset ends. Requests are served one at a time, so the read that
+  // follows would wait for a cut write that the core side still held.
+  task automatic core_reset_core_cycles();
+    logic [23:0] old_value;
+    old_value = 24'h0A0000;
+    reg_write(factor_address(5, 1, 44), {8'h00, old_value});
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int step = 0; step < 6 * 11; step++) begin
+        int          request;
+        logic [15:0] address;
+        logic [23:0] value;
+        logic [7:0]  write_status;
+        logic [7:0]  status;
+        logic [31:0] echo;
+        logic [31:0] data;
+
+        address = (kind == 0) ? ADDR_THRESHOLD : factor_address(5, 1, 44);
+        value   = 24'h0A1000 + 24'(256 * kind + step);
+        request = ring_send(RING_NODE_ID, OP_WRITE, address, {8'h00, value}, 1);
+        mark_request  = request;
+        mark_position = 7;
+        wait_mark();
+        @(posedge clk_ring);
+        repeat (step) @(posedge clk_core);
+        fork
+          core_reset_pulse();
+          ring_wait(request, write_status, echo);
+        join
+        @(posedge clk_ring);
+        access(OP_READ, address, 32'h0, status, data);
+        for (int attempt = 0; attempt < 3 && (status == STATUS_RESET || status == STATUS_LOST); attempt++)
+          access(OP_READ, address, 32'h0, status, data);
+
+        if (write_status != STATUS_OK && write_status != STATUS_RESET)
+          fail($sformatf("write cut by a core reset %0d core cycles after its decode answered %s", step,
+                         status_name(write_status)));
+        if (status != STATUS_OK)
+          fail($sformatf("read after a core reset answered %s", status_name(status)));
+        else if (kind == 0 && data != 32'h0)
+          fail($sformatf("THRESHOLD reads %h after a core reset that cut its write %0d core cycles after the decode",
+                         data, step));
+        else if (kind == 1 && write_status == STATUS_OK && data != {8'h00, value})
+          fail($sformatf("factor write answered ok before a core reset was lost: %h", data));
+        else if (kind == 1 && data != {8'h00, value} && data != {8'h00, old_value})
+          fail($sformatf("factor word %h after a write cut %0d core cycles after its decode, expected %h or %h", data,
+                         step, old_value, value));
+
+        if (kind == 1)
+          old_value = data[23:0];
+      end
+    end
+    shadow_threshold  = 32'h0;
+    shadow_last_range = 32'h3FF;
+    shadow_ref_tx     = 32'h0;
+    shadow_ctrl       = 32'h0;
+    check_shadows("after core resets in each core cycle of a crossing");
+  endtask
+
+  // Ring reset asserted at ten points, one core cycle apart, inside each of
+  // ring cycles 8 to 13 of a THRESHOLD write. The ring side samples every one of them at the same
+  // edge, but the core side sees the reset at a different point of its
+  // handshake.
+  task automatic ring_reset_core_cycles();
+    logic [31:0] data;
+    for (int offset = 8; offset <= 13; offset++) begin
+      for (int step = 0; step < 10; step++) begin
+        int          request;
+        logic [31:0] value;
+        value   = 32'h00E0_0000 + 32'(16 * offset + step);
+        request = ring_send(RING_NODE_ID, OP_WRITE, ADDR_THRESHOLD, value, 1);
+        mark_request  = request;
+        mark_position = 7;
+        wait_mark();
+        repeat (offset - 7) @(posedge clk_ring);
+        repeat (step) @(posedge clk_core);
+        #(0.1);
+        rst_ring_n = 1'b0;
+        repeat (RING_RESET_CYCLES) @(posedge clk_ring);
+        @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+        read_threshold(data);
+        if (offset <= 10 && data != value && data != shadow_threshold)
+          fail($sformatf("THRESHOLD write cut by a ring reset in cycle %0d, core cycle %0d: %h, expected %h or %h",
+                         offset, step, data, shadow_threshold, value));
+        if (offset >= 11 && data != value)
+          fail($sformatf("THRESHOLD write cut by a ring reset in cycle %0d, core cycle %0d: %h, expected %h", offset,
+                         step, data, value));
+        shadow_threshold = data;
+        ring_idle();
+      end
+    end
+    check_shadows("after ring resets in each core cycle of a crossing");
+  endtask
+
   // Each reset alone in mid-traffic, requests during a core reset answered reset
   task automatic resets_in_traffic();
     logic [31:0] data;
@@ -2412,6 +2775,9 @@ module ddm_top_tb;
     ring_reset_sweep();
     ring_reset_crossing();
     core_reset_crossing();
+    ring_reset_first_cycles();
+    core_reset_core_cycles();
+    ring_reset_core_cycles();
     resets_in_traffic();
     resets_at_random();
     note($sformatf("ring: %0d requests, %0d lost to resets", requests_sent, requests_lost));
