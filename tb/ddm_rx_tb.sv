@@ -362,15 +362,19 @@ module ddm_rx_tb;
   // =========================================================================
 
   bit reset_at_last_edge = 1'b0;
+  bit shift_at_last_edge = 1'b0;
   int resets_seen        = 0;
 
+  // A synchronous reset acts only with scan_en low, because a netlist's
+  // flip-flops take their scan inputs while it is high
   always @(posedge clk_core) begin
-    if (reset_at_last_edge && clock_on) begin
+    if (reset_at_last_edge && !shift_at_last_edge && clock_on) begin
       if (nrg_valid || chn_valid || reg_ack || reg_err || !eng_idle)
         fail($sformatf("outputs after an edge in reset: nrg_valid %0d chn_valid %0d reg_ack %0d reg_err %0d eng_idle %0d",
                        nrg_valid, chn_valid, reg_ack, reg_err, eng_idle));
     end
     reset_at_last_edge = !rst_n;
+    shift_at_last_edge = scan_en;
   end
 
   // =========================================================================

@@ -42,10 +42,14 @@ if {$level eq "ddm_rx"} {
   }
   puts "Memory clock pins off the root: [llength $macro_pins]"
 
+  # Small leaf clusters keep every clock pin within the 60 ps slew that
+  # sign-off allows at the typical corner
   clock_tree_synthesis \
     -root_buf $cts_root_buffer \
     -buf_list $cts_buffers \
     -sink_clustering_enable \
+    -sink_clustering_size 12 \
+    -sink_clustering_max_diameter 25 \
     -repair_clock_nets
 
   # A leaf qualifies when buffers alone lead back to the clock port, so

@@ -17,9 +17,9 @@ report_stage_timing 5_1_grt_before_repair
 # Repair
 # ---------------------------------------------------------------------------
 
-# Extraction raises the odd slew past the limit at the fast corner, so the
-# limits keep a margin here
-repair_design -slew_margin 10 -cap_margin 10
+# Extraction reads slews up to 11% above this estimate in dense logic, so
+# the limits keep a 20% margin here
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 clear_pin_channels
@@ -36,7 +36,7 @@ global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion
 # The routes of the timing round detour some long spine nets past the slew
 # limit, so slew and capacitance are repaired once more on them
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 clear_pin_channels
