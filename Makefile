@@ -319,7 +319,9 @@ signoff: rx-final rx-abstract top-final
 	scripts/reset_4state.sh || status=1; \
 	scripts/reset_4state.sh --netlist || status=1; \
 	python3 scripts/check_vt_share.py || status=1; \
-	python3 scripts/correlation.py || status=1; \
+	python3 scripts/correlation.py --level ddm_rx || status=1; \
+	python3 scripts/correlation.py --level ddm_top || status=1; \
+	python3 scripts/margins.py || status=1; \
 	python3 scripts/check_floorplan.py --level ddm_rx --stage final || status=1; \
 	python3 scripts/check_floorplan.py --level ddm_top --stage final || status=1; \
 	exit $$status
