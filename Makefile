@@ -15,6 +15,9 @@ TOP         := $(BUILD)/ddm_top
 # Tool runs are pinned to their own cores and thread count
 THREADS     ?= 8
 CPUS        ?= 0-7
+
+# Margins of the ECO stage, such as ECO_HOLD_MARGIN=12
+ECO_SETTINGS ?=
 PIN         := taskset -c $(CPUS)
 
 .PHONY: all FORCE
@@ -156,6 +159,12 @@ $(BUILD)/$(1)/5_2_route.sig: $(BUILD)/$(1)/5_1_grt.odb $(COMMON) flow/scripts/de
 	$$(signature)
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.sig
 	$$(call openroad,$(1),detail_route.tcl,5_2_route)
+
+# Post-route ECO on the extracted database, run on its own so far
+$(BUILD)/$(1)/5_3_eco.sig: $(BUILD)/$(1)/5_2_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/route_settings.tcl $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.sig
+	$$(call openroad,$(1),eco.tcl,5_3_eco,$(ECO_SETTINGS))
 
 $(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/5_2_route.odb $(COMMON) flow/scripts/final.tcl $(5) FORCE
 	$$(signature)
