@@ -216,7 +216,10 @@ GDS_EXTRA_ddm_rx     :=
 GDS_EXTRA_ddm_top    := $(RX)/final.gds
 
 $(eval $(call stages,ddm_rx,floorplan_rx.tcl,pdn_rx.tcl,,$(RX_SDC)))
-$(eval $(call stages,ddm_top,floorplan_top.tcl,pdn_top.tcl,$(RX)/abstract/ddm_rx.lef $(RX)/abstract/ddm_rx_slow.lib,$(TOP_SDC)))
+# Every top stage reads the partition views, so each depends on them
+PARTITION_VIEWS := $(foreach corner,slow typical fast,$(RX)/abstract/ddm_rx_$(corner).lib) $(RX)/abstract/ddm_rx.lef
+
+$(eval $(call stages,ddm_top,floorplan_top.tcl,pdn_top.tcl,,$(TOP_SDC) $(PARTITION_VIEWS)))
 
 # ---------------------------------------------------------------------------
 # Partition views for the top
