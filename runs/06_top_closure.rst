@@ -229,6 +229,94 @@ with ``ECO_HOLD_MARGIN = 12``. The tool's lines:
 ``flow/scripts/eco.tcl`` is that sequence as a stage (``5_3_eco.odb``), with
 unchanged cells locked during legalization and a list of every changed cell
 and net. Rerouting every wire changes the geometry of nets outside the ECO,
-so the stage keeps their pins and guides, not their wires. It does not feed
-``final.odb`` yet, because a full reroute of the top takes about 35 minutes
-at 8 threads and was not run.
+so the stage keeps their pins and guides, not their wires. The stage ran on
+run E (``make THREADS=2 CPUS=13-14 ECO_SETTINGS=ECO_HOLD_MARGIN=12
+build/ddm_rx/5_3_eco.odb``, commit fd71620) in 33 minutes:
+
+.. code-block:: text
+
+   before slow: setup WNS 38.0 ps, hold WNS 21.0 ps
+   before fast: setup WNS 188.6 ps, hold WNS 6.6 ps
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+   [INFO RSZ-0032] Inserted 23 hold buffers.
+   ECO: 25 cells and 49 nets changed, 30806 nets kept
+   [INFO DRT-0199]   Number of violations = 0.
+   after slow: setup WNS 27.2 ps, hold WNS 22.0 ps
+   after fast: setup WNS 177.2 ps, hold WNS 11.5 ps
+
+The flow's extraction listed 39 pins over the 320 ps slew limit before the
+ECO (the loads of the two nets repaired) and none after it. It does not cure
+the clock pin slew, which the repair does not touch. The stage does not
+feed ``final.odb`` yet: the top's views would change with the partition, and
+the top would need its whole flow again, and a full reroute of the top takes
+about 35 minutes at 8 threads. Neither was run, so its effect at sign-off is
+not measured.
+
+6.6 Run 06B: the top on run E's views
+=====================================
+
+The top was rebuilt from floorplan with the views of run E and the flow of
+commit 3d386c7 (every top stage depending on the partition views), through
+detailed routing, fill, GDS and ``report_final.tcl`` (extracted, both
+corners). The tree stage balanced its groups to a 471.6 ps target against the
+partition's 190.1 ps (slow, placement parasitics) and added 4,342 hold
+buffers. The following table gives the stage figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 06A
+     - Run 06B
+   * - tree (WNS, flow)
+     - -6.4 ps
+     - -40.4 ps
+   * - global route (WNS after repair)
+     - -239.8 ps, TNS -30,086 ps
+     - -146.9 ps, TNS -1,649.6 ps
+   * - detailed route violations
+     - 0
+     - 0
+   * - extracted, ``report_final.tcl``
+     - --
+     - setup -200.5 ps (``u_rx7`` to ``u_regs/access_rdata[4]``), hold +2.9 ps
+
+The worst extracted path runs from a partition output across the spine to
+the register block, another long spine path of the kind that 6.3 describes.
+``signoff run signoff/ddm_top.toml`` on this build was started but had not
+finished when this record was written, and neither had the top's own checks
+(flat timing, scan shift, four-state netlist run, correlation, margins,
+floorplan and SLVT share), so no sign-off figure of run 06B is given here.
+
+6.7 Project checks on run E
+===========================
+
+The partition's own checks ran on run E.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/scan_shift.sh ddm_rx``
+     - pass
+   * - ``scripts/decision_latency.sh``, ``scripts/reset_4state.sh`` (RTL)
+     - pass
+   * - ``scripts/correlation.py --level ddm_rx``
+     - capacitance 58.2% of nets within 10%, median -2.5%: fail; WNS gap
+       -0.4 ps, no endpoint that met the margin fails extracted: pass
+   * - ``scripts/margins.py --level ddm_rx``
+     - fail: placement setup 122.3 ps (99th percentile) against 45 ps,
+       global route 22.4 ps against 20 ps; clock tree and hold pass
+   * - ``scripts/check_floorplan.py --level ddm_rx --stage final``
+     - fail: 2, 5 and 11 cells other than hold buffers in three memories'
+       pin channels; moving them out and legalizing again put them back
+
+6.8 Not checked
+===============
+
+The top's sign-off run and own checks of run 06B, the hand-off views' check
+(``make handoff-check``) on the sign-off build, and the ECO stage at the top
+were not run to the end. The ECO stage does not feed either level's final
+database.

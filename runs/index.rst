@@ -79,6 +79,28 @@ the run stopped before global or detailed routing.
      - 0
      - 35,322
      - --
+   * - 06A top, designed tree and grid
+     - ``ddm_top``
+     - f331e8a
+     - detailed route, ``signoff --only ir,clocks,slack,electrical``
+     - -148.5 (extracted, propagated)
+     - --
+     - -0.05
+     - 0
+     - 0
+     - --
+     - --
+   * - 06 E partition on the OpenRCX estimate
+     - ``ddm_rx``
+     - caf7b4a
+     - GDS, ``signoff`` FAIL (clocks, electrical)
+     - +38.2 (extracted, propagated)
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 30,389
+     - 3,980
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
@@ -92,4 +114,7 @@ Records:
   with the grid, stitch, clock-pin and slew fixes that it took.
 * ``05_top_routed.rst``: the top's first pass through routing and sign-off,
   with its misses.
+* ``06_top_closure.rst``: causes of run 05's misses, the designed top tree
+  and grid, the partition on the OpenRCX estimate (run E), the ECO attempts
+  and the sign-off build (run 06B).
 
