@@ -160,13 +160,13 @@ $(BUILD)/$(1)/5_2_route.sig: $(BUILD)/$(1)/5_1_grt.odb $(COMMON) flow/scripts/de
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.sig
 	$$(call openroad,$(1),detail_route.tcl,5_2_route)
 
-# Post-route ECO on the extracted database, run on its own so far
+# Post-route ECO on the extracted database, which final builds on
 $(BUILD)/$(1)/5_3_eco.sig: $(BUILD)/$(1)/5_2_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/route_settings.tcl $(5) FORCE
 	$$(signature)
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.sig
 	$$(call openroad,$(1),eco.tcl,5_3_eco,$(ECO_SETTINGS))
 
-$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/5_2_route.odb $(COMMON) flow/scripts/final.tcl $(5) FORCE
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/5_3_eco.odb $(COMMON) flow/scripts/final.tcl $(5) FORCE
 	$$(signature)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.sig
 	$$(call openroad,$(1),final.tcl,final)

@@ -548,10 +548,10 @@ The routing layers of each level are given in the following table.
      - Supply
      - Blocked in the LEF view
    * - ``ddm_rx``
-     - M2 to M6 (M1 cell pins only)
-     - M4 to M6
+     - M2 to M5 (M1 cell pins only)
+     - M4 and M5
      - M1, M2, M5, M6
-     - M1 to M6, whole area
+     - M1 to M5, whole area; M6 only at the supply straps
    * - ``ddm_top``
      - M2 to M7 (M1 cell pins only)
      - M4 to M7
@@ -559,9 +559,11 @@ The routing layers of each level are given in the following table.
      - M1 to M9, whole area
 
 The top's signals stay within the specification's M1 to M7, and M8 and M9
-carry power only. The LEF view blocks every layer that a level occupies
-over its whole area, so the partitions leave M7 to the top, and the top
-leaves no layer under the bumps to the chip. The chip routes no signal
+carry power only. The LEF view blocks every layer that a level's signals
+occupy over its whole area. The partition's view gives M6 only as its
+supply straps, so the top routes across the partitions on M6 between the
+straps and on M7 (specification 6.2). The top's view blocks M1 to M9, and
+the top leaves no layer under the bumps to the chip. The chip routes no signal
 across the block and reaches its supply only through the bumps of 5.3.
 
 7. Scan
@@ -715,5 +717,11 @@ limitations hold whatever its outcome.
   constant, so the switching of ``scan_en`` is not timed.
 * The LEF view blocks M1 to M9 over the whole block, so the chip cannot
   route across it.
+* The top's M6 wires cross the partitions above the partition's own M5
+  wiring. The partition is closed and extracted alone, and the top is
+  extracted with the partition as its LEF view, so the coupling between the
+  two is extracted at neither level. The partition's M5 wiring is sparse
+  (about 4% of its M5 track units in its global route), so the added
+  capacitance is small; it has not been measured.
 * The DRC check leaves out the rules that stock blocks break too (194,233
   such markers at the top in run 05).

@@ -588,7 +588,8 @@ with their pins facing west. The west column stacks 2 x 21.6 + 4 x 6.0 =
 Each macro has a 4 um channel in front of its pins for hold buffers. Sample
 pins are at the west end of the spine-facing edge, energy and readout pins at
 the east end, and the clock and register bus at the centre. Partitions route
-signals on M1 to M6 and carry their own grid up to M6.
+signals on M2 to M5 and carry their own grid up to M6, whose straps are the
+supply pins. M6 between the straps is left to the top (6.2).
 
 The partition is built as follows (runs/02_first_placement.rst). The core
 is the synthesized area, with every flip-flop counted at its scan twin's
@@ -621,7 +622,10 @@ in the following spans of the edge.
      - 76 to 100%
 
 The partition grid has M5 and M6 straps at a 5.4 um pitch, with its supply
-pins on M6. Signals use M2 to M6, M1 carrying cell pins only.
+pins on M6. Signals use M2 to M5, M1 carrying cell pins only, and the clock
+tree M4 and M5. Before run 07 the partition routed signals up to M6 as well,
+yet its global route put almost nothing there (173 of 172,029 M6 track units
+in run E, against 9,668 of 237,899 on M5).
 
 6.2 Top
 -------
@@ -634,6 +638,26 @@ channels between columns, 5 um at the east and west edges, a 30 um spine
 and 5 um north and south strips. The top routes signals on M1 to M7, and its
 grid uses M8 and M9 over everything, with M7 straps at most 20 um apart
 landing on the partition grid.
+
+The top crosses the partitions on M6 as well as M7. Horizontal routes of the
+top otherwise have only the spine and the two strips, because M7 runs
+vertically and the partitions block M1 to M6. In the placed top of run 06B,
+1,365 nets span the vertical cut at the die's centre, against about 1,280
+horizontal tracks in the 30 um spine (M2, M4 and M6 at their pitches of
+0.039, 0.048 and 0.064 um, less the global-route reductions of 40% on M2 and
+25% above). The global route met that demand by detours: a 63 um net from
+the framer to the phase accumulator carried 78 fF, and setup before repair
+fell from -40.4 ps after the tree to -587.4 ps. The partition therefore
+routes its signals on M2 to M5, and its LEF view blocks M1 to M5 over its
+whole area but gives M6 only as its supply straps, which are pins. Between
+the straps, each partition row offers about 1,300 horizontal M6 tracks (each
+VDD and VSS pair of 0.288 um straps takes 0.672 um of every 2.70 um). In the
+trial run 07X of the top with those views, setup before repair at global
+routing was -37.7 ps and after repair -12.6 ps, against -587.4 and -146.9 ps
+in run 06B. The partition's timing is closed without the top's M6 wires
+above it; its own M5 wiring is sparse (about 4% of the track units), so the
+coupling that they add is small, but it is not extracted at either level
+(doc/integration.rst, limitations).
 
 As built, the partition is 110.646 x 110.700 um and the die 482.584 x
 261.400 um. Column positions are snapped to the 0.048 um pin pitch, so the
@@ -791,8 +815,19 @@ port's in the south centre channel thus get leaf trees of their own, which
 keeps every leaf tree compact. Each group has a driver at the centre of its
 clock pins, fed from its tap through a delay line, and a leaf tree built by
 the tree builder. The clock gate of the accumulator forms a group of its
-own, with the gate at the head of its leaf tree. After the leaf trees are
-built, each group's delay line is set at the slow corner so that its mean
+own, with the gate at the head of its leaf tree. The builder places the
+buffers of a leaf tree at points over the partitions, and legalization
+moves them into the nearest channel, up to 110 um from the pin registers of
+the north strip; in trial run 07X, 15 of them then had 100 to 150 ps of slew
+at the typical corner in the placement estimate, against the 60 ps limit.
+So each net whose register clock pins exceed 55 ps at the slow corner is
+split along its longer side: the half away from its driver moves to a copy
+of the driver, placed at that half's centre and fed from the driver's own
+input, and the driver moves to the centre of the half that it keeps. The
+registers keep the same number of stages, and the long wire moves to the
+driver's input. On run 07X's tree, two nets were split, and the worst
+register clock pin fell to 48.4 ps at the slow corner. After the leaf trees
+are built, each group's delay line is set at the slow corner so that its mean
 arrival equals the target latency
 
   L\ :sub:`t` = T\ :sub:`tap` + L\ :sub:`p`,
@@ -877,6 +912,9 @@ hierarchy and the partition alone.
    * - detailed route
      - 0 ps
      - 6 ps
+   * - post-route ECO
+     - 0 ps
+     - 12 ps
 
 8.3 Wire estimation
 -------------------

@@ -164,7 +164,9 @@ def check_layers(check, block, level, settings):
     signal = settings.get("signal_layers(%s)" % level)
     supply = settings.get("supply_layers(%s)" % level)
     limit_signal, limit_supply = limits_top_layers(level)
-    check.result(signal is not None and signal[-1] == limit_signal, "layers: signal routing ends on the limit's layer",
+    # The limit is the highest layer that a signal may use
+    check.result(signal is not None and layer_number(signal[-1]) <= layer_number(limit_signal),
+                 "layers: signal routing ends at or below the limit's layer",
                  "flow %s, limit %s" % (signal[-1] if signal else None, limit_signal))
     check.result(supply is not None and supply[-1] == limit_supply, "layers: supply grid ends on the limit's layer",
                  "flow %s, limit %s" % (supply[-1] if supply else None, limit_supply))

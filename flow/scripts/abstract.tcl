@@ -38,10 +38,67 @@ foreach port [all_inputs] {
 set model $view_dir/${level}_$corner.model.lib
 write_timing_model -library_name ${level}_$corner -cell_name $level $model
 
-# Every layer that the level occupies is blocked over its whole area, so a
-# partition leaves M7 to the top
+# Every layer that the level's signals occupy is blocked over its whole
+# area. A supply layer above the signal layers (the partition's M6) keeps
+# only its straps, which the view gives as supply pins, so that the top
+# routes across the partition between them (specification 6.2). The top's
+# own view keeps every layer blocked.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
+if {$corner eq "slow" && $level eq "ddm_rx"} {
+  set top_signal [lindex $signal_layers($level) end]
+  set free_layers {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > [[[ord::get_db_tech] findLayer $top_signal] getRoutingLevel]} {
+      lappend free_layers [$layer getName]
+    }
+  }
+  # No signal or clock wire of the level may lie on a layer left free
+  set file [open $build_dir/final.def]
+  set in_nets 0
+  set found {}
+  while {[gets $file line] >= 0} {
+    if {[regexp {^NETS } $line]} {
+      set in_nets 1
+    } elseif {[regexp {^END NETS} $line]} {
+      set in_nets 0
+    } elseif {$in_nets} {
+      foreach layer $free_layers {
+        if {[regexp "(ROUTED|NEW) $layer " $line]} {
+          dict incr found $layer
+        }
+      }
+    }
+  }
+  close $file
+  if {[dict size $found]} {
+    error "signal wires above $top_signal: $found"
+  }
+  set file [open $view_dir/$level.lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set kept {}
+  set in_obs 0
+  set drop 0
+  foreach line $lines {
+    set text [string trim $line]
+    if {$text eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $text eq "END"} {
+      set in_obs 0
+      set drop 0
+    } elseif {$in_obs && [regexp {^LAYER (\S+)} $text -> layer]} {
+      set drop [expr {$layer in $free_layers}]
+    }
+    if {!$drop} {
+      lappend kept $line
+    }
+  }
+  set file [open $view_dir/$level.lef w]
+  puts -nonewline $file [join $kept "\n"]
+  close $file
+  puts "$level.lef: obstruction left off [join $free_layers {, }]"
 }
 
 # ---------------------------------------------------------------------------

@@ -237,6 +237,115 @@ repair_clock_nets
 detailed_placement
 
 # ---------------------------------------------------------------------------
+# Split leaves
+# ---------------------------------------------------------------------------
+
+# The builder hangs the cube pin registers of a strip on nets up to 100 um
+# long, from drivers that legalization put in a channel, whose far pins
+# reach 100 to 150 ps of slew at the typical corner in the placement
+# estimate (limit 60). A net whose register clock pins exceed the stage's
+# limit at the slow corner is split along its longer side: the half away
+# from the driver moves to a copy of the driver, placed at that half's
+# centre and fed from the driver's own input, and the driver moves to the
+# centre of the half that it keeps. A lone sink takes its driver beside it.
+# The registers keep the same number of stages, and the long wire moves to
+# the driver's input.
+set split_limit 55.0
+set splits 0
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set slow_nets [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $split_limit} {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && $iterm ne "" && [$iterm getNet] ne "NULL"} {
+        dict set slow_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set split_round 0
+  foreach name [dict keys $slow_nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      puts "Split leaves: $name left as it is (driver not a buffer)"
+      continue
+    }
+    # A lone sink takes its driver beside it
+    if {[llength $sinks] == 1} {
+      $driver setLocation {*}[[[lindex $sinks 0] getInst] getLocation]
+      incr split_round
+      continue
+    }
+    set points {}
+    foreach iterm $sinks {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lsort -integer [lmap point $points {lindex $point 1}]]
+    set ys [lsort -integer [lmap point $points {lindex $point 2}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half   [expr {[llength $points] / 2}]
+    set low    [lrange $points 0 [expr {$half - 1}]]
+    set high   [lrange $points $half end]
+    set centre [expr {[lindex [$driver getLocation] [expr {$axis - 1}]]}]
+    set low_mean  [expr {[tcl::mathop::+ {*}[lmap point $low  {lindex $point $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap point $high {lindex $point $axis}]] / double([llength $high])}]
+    if {abs($low_mean - $centre) > abs($high_mean - $centre)} {
+      set moved $low
+      set kept  $high
+    } else {
+      set moved $high
+      set kept  $low
+    }
+    # The driver moves to the centre of the half that it keeps
+    set sum_x 0
+    set sum_y 0
+    foreach point $kept {
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    $driver setLocation [expr {$sum_x / [llength $kept]}] [expr {$sum_y / [llength $kept]}]
+    incr splits
+    while {[$block findInst clkbuf_split_$splits] ne "NULL" || [$block findNet clknet_split_$splits] ne "NULL"} {
+      incr splits
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$splits]
+    set copy_net [odb::dbNet_create $block clknet_split_$splits]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach point $moved {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+      incr sum_x [lindex $point 1]
+      incr sum_y [lindex $point 2]
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    incr split_round
+  }
+  puts "Split leaves, round $round: [dict size $slow_nets] nets over $split_limit ps, $split_round split"
+  if {$split_round == 0} {
+    break
+  }
+}
+detailed_placement
+
+# ---------------------------------------------------------------------------
 # Delay lines to the target latency
 # ---------------------------------------------------------------------------
 

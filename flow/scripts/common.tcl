@@ -109,45 +109,63 @@ proc load_built_stage {odb {corners {slow fast}}} {
 # ---------------------------------------------------------------------------
 
 # The channels in front of the memory pins hold only the buffers of hold
-# repair (holdN). The legalizer ignores their soft blockages, so any other
-# cell that a tree or repair step leaves there is moved out to the logic
-# side and legalized again.
+# repair (holdN). The legalizer ignores their soft blockages, and a move
+# out alone was undone by the next legalization. So any other cell that a
+# tree or repair step leaves there is moved out to the logic side, and the
+# legalization that follows runs with each channel made a hard blockage
+# and the hold buffers in it locked. The hard blockages are removed again
+# afterwards, so that later hold repair can still use the channels.
 proc clear_pin_channels {} {
   set block [ord::get_db_block]
-  for {set round 1} {$round <= 3} {incr round} {
-    set moved 0
-    foreach blockage [$block getBlockages] {
-      if {![$blockage isSoft]} {
+  set channels {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      lappend channels [$blockage getBBox]
+    }
+  }
+  set moved 0
+  set held  {}
+  foreach box $channels {
+    set side [pin_channel_logic_side $box]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set type [$master getType]
+      if {![string match "CORE*" $type] || $type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [$inst isFixed]} {
         continue
       }
-      set box  [$blockage getBBox]
-      set side [pin_channel_logic_side $box]
-      foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set type [$master getType]
-        if {![string match "CORE*" $type] || $type in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [$inst isFixed]} {
-          continue
-        }
-        if {[regexp {(^|/)hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
-          continue
-        }
-        set cell [$inst getBBox]
-        if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] ||
-            [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} {
-          continue
-        }
-        set west [expr {[$box xMin] - [$master getWidth]}]
-        set east [$box xMax]
-        set x    [expr {$side eq "east" ? $east : $west}]
-        $inst setLocation $x [$cell yMin]
-        incr moved
+      set cell [$inst getBBox]
+      if {[$cell xMax] <= [$box xMin] || [$cell xMin] >= [$box xMax] ||
+          [$cell yMax] <= [$box yMin] || [$cell yMin] >= [$box yMax]} {
+        continue
       }
+      if {[regexp {(^|/)hold\d+$} [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} {
+        lappend held $inst
+        continue
+      }
+      set west [expr {[$box xMin] - [$master getWidth]}]
+      set east [$box xMax]
+      set x    [expr {$side eq "east" ? $east : $west}]
+      $inst setLocation $x [$cell yMin]
+      incr moved
     }
-    if {$moved == 0} {
-      return
-    }
-    puts "Pin channels: $moved cells moved out, round $round"
-    detailed_placement
+  }
+  if {$moved == 0} {
+    return
+  }
+  puts "Pin channels: $moved cells moved out, [llength $held] hold buffers locked"
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  set hard {}
+  foreach box $channels {
+    lappend hard [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  detailed_placement
+  foreach blockage $hard {
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
 }
 

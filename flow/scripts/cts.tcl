@@ -27,8 +27,12 @@ if {$level eq "ddm_top"} {
 
 # The tree builder would put the memories on a macro tree of their own,
 # clocked well apart from the registers. Their clock pins leave the root
-# net while the tree is built and join the nearest ungated leaf after, so
-# that each memory is clocked with the registers around it.
+# net while the tree is built. Each memory then gets a buffer of its own
+# beside its clock pin, of the leaf buffers' type and driven from the
+# input net of the nearest ungated leaf, so that it is clocked with the
+# registers around it. Hung on the leaf net itself (run E), two memory
+# pins at the end of a 20 um wire took three of the leaf's register clock
+# pins to 71 ps of slew at the typical corner, against 60.
 if {$level eq "ddm_rx"} {
   set clock_net  [[$block findBTerm clk_core] getNet]
   set macro_pins {}
@@ -82,6 +86,7 @@ if {$level eq "ddm_rx"} {
     }
   }
   puts "Ungated leaf buffers: [llength $leaves]"
+  set memory_buffers 0
 
   foreach iterm $macro_pins {
     set box [$iterm getBBox]
@@ -96,9 +101,18 @@ if {$level eq "ddm_rx"} {
         set best_distance $distance
       }
     }
-    set net [[$best findITerm Y] getNet]
+    set parent [[$best findITerm A] getNet]
+    incr memory_buffers
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_memory_$memory_buffers]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_memory_$memory_buffers]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
-    puts [format "%s clock on %s, %.1f um away" [[$iterm getInst] getName] [$net getName] $best_distance]
+    puts [format "%s clock from %s beside the pin, a sibling of %s (%.1f um away)" \
+      [[$iterm getInst] getName] [$buffer getName] [$best getName] $best_distance]
   }
 }
 

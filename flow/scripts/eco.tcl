@@ -10,10 +10,10 @@ source [file join [file dirname [info script]] route_settings.tcl]
 
 set block [ord::get_db_block]
 
-# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) replace the detailed-route
-# margins, so that the stage can be tried on a block that meets them
-set eco_setup_margin $setup_margin(detail_route)
-set eco_hold_margin  $hold_margin(detail_route)
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps) replace the stage's own
+# margins, so that the stage can be tried with others
+set eco_setup_margin $setup_margin(eco)
+set eco_hold_margin  $hold_margin(eco)
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -191,10 +191,14 @@ if {$violations > 0} {
   error "ECO: $violations routing violations left"
 }
 
+# The database is written before the extraction, which drops the router's
+# patches (the first build of this stage lost them: 7,926 M2 minimum-area
+# markers at sign-off)
+save_stage 5_3_eco
+
 # ---------------------------------------------------------------------------
 # Extracted timing after the repair
 # ---------------------------------------------------------------------------
 
 extract_corners 5_3_eco_after
 report_corners after
-save_stage 5_3_eco

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_built_stage $build_dir/5_2_route.odb
+load_built_stage $build_dir/5_3_eco.odb
 
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the signal wires

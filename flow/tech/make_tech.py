@@ -20,8 +20,8 @@ VT_NAMES       = {"L": "LVT", "SL": "SLVT"}
 CORNERS        = {"slow": "SS", "typical": "TT", "fast": "FF"}
 MACROS         = ["fakeram7_128x64", "fakeram7_64x28", "fakeram_256x64"]
 
-SIGNAL_LAYERS  = {"ddm_rx": ("M2", "M6"), "ddm_top": ("M2", "M7")}
-CLOCK_LAYERS   = {"ddm_rx": ("M4", "M6"), "ddm_top": ("M4", "M7")}
+SIGNAL_LAYERS  = {"ddm_rx": ("M2", "M5"), "ddm_top": ("M2", "M7")}
+CLOCK_LAYERS   = {"ddm_rx": ("M4", "M5"), "ddm_top": ("M4", "M7")}
 PIN_LAYERS     = {"ddm_rx": ("M4", "M5"), "ddm_top": ("M4", "M5")}
 SUPPLY_LAYERS  = {"ddm_rx": ("M1", "M6"), "ddm_top": ("M1", "M9")}
 CLOCK_RC_LAYER = "M5"
@@ -47,6 +47,7 @@ MARGINS = {
     "cts":           (30, 15),
     "global_route":  (20, 10),
     "detail_route":  (0, 6),
+    "eco":           (0, 12),
 }
 
 CTS_BUFFERS    = ["BUFx4", "BUFx8", "BUFx12", "BUFx16f"]
