@@ -166,7 +166,7 @@ $(BUILD)/$(1)/5_3_eco.sig: $(BUILD)/$(1)/5_2_route.odb $(COMMON) flow/scripts/ec
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.sig
 	$$(call openroad,$(1),eco.tcl,5_3_eco,$(ECO_SETTINGS))
 
-$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/5_3_eco.odb $(COMMON) flow/scripts/final.tcl $(5) FORCE
+$(BUILD)/$(1)/final.sig: $(BUILD)/$(1)/5_3_eco.odb $(COMMON) flow/scripts/final.tcl flow/scripts/vt_swap.tcl $(5) FORCE
 	$$(signature)
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/final.sig
 	$$(call openroad,$(1),final.tcl,final)

@@ -7,6 +7,12 @@ source [file join [file dirname [info script]] common.tcl]
 
 load_built_stage $build_dir/5_3_eco.odb
 
+# Setup recovery by threshold-voltage swaps on the ECO stage's extraction
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/5_3_eco_after.spef
+}
+source [file join [file dirname [info script]] vt_swap.tcl]
+
 # Plain fillers only: decap cells placed after routing can break spacing to
 # the signal wires
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
