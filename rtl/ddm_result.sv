@@ -80,11 +80,11 @@ module ddm_result
     wdata_q <= channels[write_tx];
   end
 
-  always @(posedge clk) begin
-    if (rst_n)
-      assert (!(writing && read && bank == read_bank))
-        else $error("result bank %0d read and written in one cycle", bank);
-  end
+  // The check that a write and a read never meet on one bank is at the end
+  // of the module: it starts once a reset has been seen, and synthesis,
+  // which drops it, does not read it, so that every synthesized cell keeps
+  // the source line that it had at the RTL freeze.
+  //
 
   assign busy = writing || (|we_q);
 
@@ -140,5 +140,25 @@ module ddm_result
     if (data_ready)
       chn_data <= stored[data_bank];
   end
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+`ifndef SYNTHESIS
+  // The state before the first reset is arbitrary, and at the top the
+  // partition's reset arrives some cycles after power-up, so the check
+  // starts once a reset has been seen
+  logic reset_seen;
+  initial reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n)
+      assert (!(writing && read && bank == read_bank))
+        else $error("result bank %0d read and written in one cycle", bank);
+  end
+`endif
 
 endmodule

@@ -155,3 +155,57 @@ The project's checks on run G:
                                      against 45 (680 endpoints over, none
                                      failing); clock tree 27.2 against 30
                                      and global route 16.6 against 20 pass
+
+7.5 Top build 07
+================
+
+Run 07 is the top built from commit a67420e (flow of 9278347 with the
+final stage's swaps) on run G's views. The leaf split of 7.2 split two nets
+in the tree stage, whose hold repair added 4,206 hold buffers (4,342 in run
+06B). The global route had no overflow.
+
+.. code-block:: text
+
+   stage                       setup WNS (ps)   hold WNS (ps)
+   3_4_place_resized               +45.3
+   4_cts                            -9.6
+   5_1_grt before repair           -20.9
+   5_1_grt                          -3.3
+   5_2_route (extracted)           -17.8            +7.9 (fast)
+   5_3_eco after (extracted)       -19.7           +11.4 (fast)
+   final, after the swaps           +0.1           +11.4 (fast)
+
+   final congestion report
+   M2   639573   145407   22.74%
+   M4   791473   189022   23.88%
+   M6   952226   121388   12.75%
+   M7  2048431    22490    1.10%
+
+On the routed database before the ECO, a sign-off run of slack,
+electrical, clocks, IR, routing and LVS (``--only``, its own output folder)
+found setup -17.8 ps at 30 endpoints, all on the synchronous reset from
+``u_core_reset/rst_sync_n`` into the phase accumulator's totals, and one
+pin at 321.5 ps of slew (``u_rx2/reg_wdata[12]``); clocks, IR, routing and
+LVS passed. The ECO stage resized 38 cells on the reset path and added 38
+hold buffers; it estimated setup at 0 ps, but after its reroute the same
+endpoint read -19.7 ps, with ``u_phase_acc/place3719`` (a buffer of 57
+loads) swapped from ``BUFx5_ASAP7_75t_SL`` to ``BUFx6f_ASAP7_75t_L`` and
+slower by 12 ps. The final stage's swaps (``flow/scripts/vt_swap.tcl``)
+then moved 90 cells on the 32 failing paths to SLVT, with none undone for
+hold:
+
+.. code-block:: text
+
+   VT swap before: setup -19.7 ps (slow), hold 11.4 ps (fast)
+   VT swap round 1: 32 paths, 90 cells swapped, setup 0.1 ps
+   VT swap after: 90 cells swapped, 0 undone for hold; setup 0.1 ps (slow),
+   hold 11.4 ps (fast)
+
+The partition's final stage swapped nothing, and its database was
+byte-identical to run G's (SHA-1 6e37d40), so its views and the top's
+earlier stages stood. Its sign-off was run again on the new GDS stream:
+
+.. code-block:: text
+
+   SIGNOFF PASS ddm_rx: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
