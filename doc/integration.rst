@@ -14,13 +14,11 @@ Its behaviour at the ports is specified in *Doppler-division MIMO
 demodulator ports*, and its floorplan, clocking and budgets in
 *Doppler-division MIMO demodulator: specification*.
 
-The block is not signed off. The partition passed sign-off in run D. The
-top has been through routing twice (runs 05 and 06A) and still misses
-timing. The sign-off build is run 06B, which has not been made yet. Where
-this document needs a figure that only that build will give, it shows
-"(run 06B)" in its place. Every other figure names the run that gave it.
-The runs are listed in the following table, and their records are kept in
-``runs/``.
+The sign-off build is partition run G and top run 07 (runs/07_spine_capacity.rst),
+from commit cc20a91. The partition gives SIGNOFF PASS there. The top's
+state at sign-off is given in section 9, with every check that stays open.
+Every figure in this document names the run that gave it. The runs are
+listed in the following table, and their records are kept in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +40,14 @@ The runs are listed in the following table, and their records are kept in
      - ``ddm_top``
      - flow at f331e8a, partition views of run D
      - ``signoff run signoff/ddm_top.toml --only ir,clocks,slack,electrical``
-   * - 06B
-     - both
-     - sign-off build (``make signoff``)
-     - not run yet
+   * - G
+     - ``ddm_rx``
+     - flow at 9278347 (sign-off build)
+     - ``signoff run signoff/ddm_rx.toml`` at commit cc20a91, SIGNOFF PASS
+   * - 07
+     - ``ddm_top``
+     - flow at a67420e, partition views of run G (sign-off build)
+     - ``signoff run signoff/ddm_top.toml`` at commit cc20a91
 
 The pins stand on the edges given in the following table. Pins on the
 north and south edges are on M5 and those on the east and west edges on

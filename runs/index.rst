@@ -101,6 +101,50 @@ the run stopped before global or detailed routing.
      - 0
      - 30,389
      - 3,980
+   * - 06B top on run E's views
+     - ``ddm_top``
+     - 3d386c7
+     - GDS; its sign-off run was stopped unfinished
+     - -200.5 (flow extraction)
+     - -2,754.3
+     - +2.9
+     - 0
+     - 0
+     - --
+     - --
+   * - 07X top trial, partition M6 left free
+     - ``ddm_top``
+     - 3d386c7 and a hand-edited LEF
+     - global route
+     - -12.6 (global route)
+     - --
+     - --
+     - 0
+     - --
+     - --
+     - --
+   * - 07 F partition, memory clock buffers and ECO
+     - ``ddm_rx``
+     - 9278347 less the layer change
+     - GDS, ``signoff`` FAIL (routing, DRC, LVS: ECO patches lost)
+     - +12.6 (extracted, propagated)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - --
+     - 3,983
+   * - 07 G partition, signals on M2 to M5
+     - ``ddm_rx``
+     - 9278347
+     - GDS, SIGNOFF PASS (at a67420e)
+     - +14.2 (extracted, propagated)
+     - 0
+     - +11.7
+     - 0
+     - 0
+     - 30,500
+     - 3,991
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
@@ -116,5 +160,9 @@ Records:
   with its misses.
 * ``06_top_closure.rst``: causes of run 05's misses, the designed top tree
   and grid, the partition on the OpenRCX estimate (run E), the ECO attempts
-  and the sign-off build (run 06B).
+  and run 06B.
+* ``07_spine_capacity.rst``: the spine's horizontal capacity as the cause
+  of the top's setup miss, the partition's M6 left to the top, split clock
+  leaves, the ECO stage and threshold-voltage swaps, and the sign-off build
+  (partition run G, top run 07).
 
