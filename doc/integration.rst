@@ -107,16 +107,17 @@ note on its ``clk_core`` pin.
      - Mean register latency of ``clk_core``
      - Run
    * - slow (SS, 0.63 V, 100 C)
-     - 469.3 ps
-     - 06A
+     - 449.2 ps
+     - 07
    * - typical (TT)
-     - (run 06B)
-     - 06B
+     - 346.4 ps
+     - 07
    * - fast (FF)
-     - (run 06B)
-     - 06B
+     - 288.0 ps
+     - 07
 
-The figure of run 06A counts the top's own registers only, as sign-off does.
+The figures count the top's own registers only, as sign-off does (its
+``clock_arrival_clk_core`` figures of run 07).
 The skew at the boundary is given in the following table.
 
 .. list-table::
@@ -128,26 +129,25 @@ The skew at the boundary is given in the following table.
      - Run
    * - registers on port paths from the mean arrival, every corner
      - 45.5 ps (5% of the period)
-     - 29.6 ps
-     - 06A
+     - 41.9 ps
+     - 07
    * - clock skew of the top's registers
      - --
-     - 50.3 ps
-     - 06A
+     - 67.2 ps
+     - 07
    * - clock pin slew at the typical corner
      - 60 ps
-     - 80.5 ps at 13 pins in the north channels, a miss
-     - 06A
+     - within the limit (sign-off ``clocks`` passes)
+     - 07
    * - partition mean register latency from its clock pin, slow corner,
        extracted
      - --
-     - 184.1 ps
-     - D (record 06, section 6.1)
+     - 192.5 ps
+     - G
 
-The tree of run 06A was balanced against an unextracted partition latency
-of 166.8 ps. The flow now takes the extracted figure from the partition's
-slow view session, so the sign-off build balances against its own
-partition, whose figure is (run 06B).
+The flow takes the partition's extracted latency from its slow view
+session, so the sign-off build's tree is balanced against run G's own
+figure of 192.5 ps.
 
 2.2 Ring clock and crossings
 ----------------------------
@@ -156,7 +156,8 @@ partition, whose figure is (run 06B).
 on the west edge next to the ring pins and clocks about 290 registers in
 the ring node, close to the pin, on a tree made by the tree builder alone.
 The ring ports count their budgets from the mean arrival of ``clk_ring``,
-which is (run 06B) at every corner.
+which is 158.1 ps at the slow corner, 123.2 ps at the typical corner and
+103.8 ps at the fast corner (run 07).
 
 No port of the block crosses between the clocks. Every data port belongs
 to one clock (section 4), and the two reset ports are synchronized inside.
@@ -312,7 +313,8 @@ driver at that pin's own load at the view's corner, rounded down to
 0.01 ps. It gives every output a ``max_capacitance`` equal to what its
 driver allows beyond the block's own wire and pins. The chip must meet
 both limits at every pin, in each corner's view. The values are those of
-the hand-off views of run 06B.
+the hand-off views of the sign-off build; ``make handoff`` was not run on
+that build, so no value is quoted here.
 
 4.3 Partition assumptions
 -------------------------
@@ -326,8 +328,8 @@ The top's budgets rest on the following assumptions about the partitions.
   4 fF load at the partition's own sign-off (run D).
 * The partition views carry the same pin limits as the top's (4.2). Each
   pair of partition clock pins is driven by a ``BUFx24_ASAP7_75t_L`` to stay
-  within the clock pin's transition limit, which is (run 06B) at the slow
-  corner.
+  within the clock pin's transition limit, which is 320 ps at the slow
+  corner (run G's view).
 * The top's registers are balanced to the partitions' registers (2.1), so
   both sides of a partition port keep their half of the period.
   Paths between a partition and a top register in another column share the
@@ -341,13 +343,15 @@ The top is timed with the partitions as their views, so its sign-off leaves
 out the paths inside them. ``scripts/flat_timing.sh`` times the top and all
 eight partitions flat. It failed on run 05, at -91.2 ps of setup and
 -36.9 ps of hold at the slow corner and -80.0 ps of hold at the fast corner
-in ``func``. No flat timing of run 06A is recorded, and its result on the
-sign-off build is (run 06B).
+in ``func``. On the sign-off build (runs G and 07) it passes: in ``func``,
+setup +0.9 ps and hold +12.3 ps at the slow corner and hold +9.4 ps at the
+fast corner; in ``shift``, hold +14.5 ps (slow) and +10.5 ps (fast).
 
 4.4 Measured margins
 --------------------
 
-The figures measured so far at the top are given in the following table.
+The figures measured at the top on the sign-off build are given in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -355,25 +359,24 @@ The figures measured so far at the top are given in the following table.
    * - Figure
      - Value
      - Run
-   * - cube pin-register paths at global routing, setup at the slow corner
-     - +6.2 ps, with up to seven hold buffers each
-     - 06, flow (specification, section 6.2)
-   * - cube pin-register paths at global routing, hold at the fast corner
-     - +15.1 ps
-     - 06, flow (specification, section 6.2)
-   * - worst setup at sign-off, ``func``, slow corner
-     - -148.5 ps at 220 endpoints, worst ``u_rx3/chn_valid`` to
-       ``u_framer``, inside the block
-     - 06A
-   * - worst hold at sign-off, fast corner
-     - -0.05 ps at one scan input
-     - 06A
+   * - worst setup at sign-off, both modes and corners
+     - +5.5 ps (``func``, slow corner)
+     - 07
+   * - worst hold at sign-off, both modes and corners
+     - +9.4 ps (fast corner)
+     - 07
+   * - worst setup and hold in flat timing with the eight partitions
+     - +0.9 ps and +9.4 ps
+     - 07, ``scripts/flat_timing.sh``
    * - pins over the 320 ps slew limit
-     - 13 at the slow corner and 23 at the fast corner, on spine nets
-     - 06A
-   * - worst setup and hold at each port group, sign-off
-     - (run 06B)
-     - 06B
+     - none (sign-off ``electrical`` passes)
+     - 07
+   * - worst setup at global routing, slow corner
+     - -3.3 ps, on the cube inputs with their hold buffers
+     - 07, flow (runs/07_spine_capacity.rst)
+
+The worst setup and hold of each port group separately were not extracted
+from the sign-off reports.
 
 5. Power
 ========
@@ -481,23 +484,24 @@ are given in the following table.
      - 1%
      - 0.69%
      - 0.63%
-     - D
+     - G
    * - ``ddm_top``
      - 2%
-     - 1.06%
-     - 1.30%
-     - 06A
+     - 1.09%
+     - 0.87%
+     - 07
    * - both
      - 3%
-     - 1.75%
-     - 1.93%
-     - D and 06A, summed
+     - 1.78%
+     - 1.50%
+     - G and 07, summed
 
 The top drew 416 mW in run 05, of which the partitions took 406 mW, so each
 rail carried 594 mA, about 12 mA per VDD bump (specification, section 6.3).
-One partition drew 50.8 mW at
-the sustained workload in run D. The top's power on the sign-off build is
-(run 06B). The memories' power is a stated figure, so every drop above is
+One partition draws 51.2 mW at
+the sustained workload (run G). On the sign-off build the top's own cells
+draw 10.1 mW on the workload run at the typical corner (run 07), so the
+block draws about 420 mW with its eight partitions. The memories' power is a stated figure, so every drop above is
 an estimate.
 
 5.3 Bump points assumed
@@ -609,7 +613,10 @@ traced all 40 chains through the routed top and partition netlists of run
 05, found the lengths above and flushed 0011 through every chain with no
 wrong bit. That run used
 Verilator, which has two states, so an unknown value would not have shown.
-The chains of the sign-off build are (run 06B).
+On the sign-off build (runs G and 07), ``scripts/check_floorplan.py``
+finds the same 40 chains (32 of 477 or 478 flip-flops in the partitions,
+seven of 644 and one of 290 at the top), and ``scripts/scan_shift.sh``
+flushes every chain of both levels with no wrong bit.
 
 8. Hand-off views
 =================
@@ -650,64 +657,45 @@ project's SDC helpers. Each port budget in them counts from the register
 nearest the mean arrival at all three corners together, where sign-off picks
 one per corner. ``make handoff-check`` times the top's set in ``sta`` and
 holds it to the sign-off report of the same layout within 3 ps. The set of
-the sign-off build, and its check, are (run 06B).
+the sign-off build and its check were not made: ``make handoff`` and
+``make handoff-check`` have not been run on the layouts of runs G and 07.
 
 9. Known limitations
 ====================
 
-The block is not signed off. The misses that stand in ``signoff/pending``
-are given in the following table with their figures, and with the later
-figure where run 06A measured one.
+The partition is signed off (run G). The top is not: the misses that
+stand in ``signoff/pending`` on the sign-off build are given in the
+following table with their figures.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Figure in the pending list
-     - Later figure
-   * - ``ddm_top:slack``
-     - setup -92.4 ps (628 endpoints), hold -81.7 ps (403 endpoints), run 05
-     - setup -148.5 ps (220 endpoints), hold -0.05 ps (one scan input),
-       run 06A
-   * - ``ddm_top:electrical``
-     - 29 pins over 320 ps of slew, worst 683 ps, run 05
-     - 13 pins (slow) and 23 (fast), worst 737 ps at
-       ``u_selector/input_energy[192]``, run 06A
-   * - ``ddm_top:clocks``
-     - port registers up to 180.6 ps from the mean, one clock pin at 217 ps
-       of slew at the typical corner, run 05
-     - port registers within 29.6 ps (pass), 13 clock pins at up to
-       80.5 ps of slew against 60, run 06A
-   * - ``ddm_top:ir``
-     - 16.5% on VDD and 20.4% on VSS, run 05
-     - 1.06% and 1.30% (pass), run 06A
+     - Figure on the sign-off build
+     - Run
    * - ``ddm_top:gatesim``
-     - an assertion in ``ddm_rx_ctrl`` fires before the partitions have
-       been reset, run 05
-     - the assertion now waits for a reset (commit 81bc69f), no run since
-   * - ``four_state_gates``
-     - the four-state reset simulation runs on the RTL only
-     - --
-   * - ``flat_timing``
-     - ``func`` setup -91.2 ps, hold -36.9 ps (slow) and -80.0 ps (fast),
-       ``shift`` hold -37.6 ps (slow) and -80.0 ps (fast), run 05
-     - not run on 06A
+     - every gate-level run of the top stops on a partition check that
+       fires before the top's reset synchronizers have reset the
+       partitions (``ddm_stage``, staging bank read and written in one
+       cycle); two final-netlist runs also stop on the partition's
+       third-start check after reset, cause not found
+     - 07
    * - ``correlation_cap``
-     - 27.1% (``ddm_rx``) and 40.9% (``ddm_top``) of nets over 20 um within
-       10% of OpenRCX, against 90%, run 05
-     - not run on 06A
-   * - ``correlation_wns``
-     - 72 top endpoints that met the 20 ps global-route margin fail
-       extracted, run 05
-     - not run on 06A
-   * - ``pin_channels``
-     - 14 cells other than hold buffers in the partition's memory pin
-       channels, run D
-     - not run on 06A
+     - 59.1% (``ddm_rx``) and 49.6% (``ddm_top``) of nets over 20 um with a
+       global-route capacitance within 10% of OpenRCX, against 90%
+     - G and 07
+   * - ``margins``
+     - the placement setup margin (45 ps) against a 99th percentile of
+       141.3 ps (``ddm_rx``) and 212.8 ps (``ddm_top``); at the top the
+       clock-tree and global-route margins miss too (67.2 and 24.4 ps
+       against 30 and 20), with no endpoint failing at sign-off
+     - G and 07
 
-Run 06A checked only IR drop, clocks, slack and electrical, so the rows
-stay until the sign-off build replaces their figures. The following
-limitations hold whatever its outcome.
+The rows of the top's slack, slew, clocks and IR drop, of flat timing, of
+the four-state netlist run, of the endpoint correlation and of the
+partition's slew, clock slew and pin channels were closed by runs G and 07
+(runs/07_spine_capacity.rst). The hand-off set of the sign-off build has not
+been built or checked. The following limitations hold as well.
 
 * The 64 memories are the kit's abstract macros. They have no layout, so
   the GDS leaves their cells empty. Their timing views are typical only and

@@ -916,6 +916,17 @@ hierarchy and the partition alone.
      - 0 ps
      - 12 ps
 
+The post-route ECO repairs on the extracted database and routes every
+signal wire again on its guides, which moves slack by some picoseconds
+(run 07: -17.8 ps before it, -19.7 ps after it on the same endpoint). The
+final stage therefore recovers setup without new wires: on every path
+whose extracted slack at the slow corner is below 5 ps, LVT cells swap to
+their SLVT twins, which share footprint and pins, and a swap that takes the
+fast corner's hold below the detailed-route margin (6 ps) is undone
+(``flow/scripts/vt_swap.tcl``). In run 07 it swapped 90 cells and took
+setup from -19.7 to +0.1 ps at the flow's extraction; sign-off read
++5.5 ps.
+
 8.3 Wire estimation
 -------------------
 

@@ -209,3 +209,53 @@ earlier stages stood. Its sign-off was run again on the new GDS stream:
 
    SIGNOFF PASS ddm_rx: 29 passed; not applicable: frozen, antenna,
    rebuilt, levels, faults
+
+7.6 Top sign-off and the project's checks
+=========================================
+
+The project's checks on run 07 (with partition run G):
+
+.. code-block:: text
+
+   check_floorplan --level ddm_top --stage final   PASS, 0 failed (40 chains)
+   check_vt_share                  PASS: ddm_rx 0.06%, ddm_top 4.87% SLVT
+   reset_4state --netlist          RESET PASS (no control output unknown)
+   scan_shift ddm_top (Verilator)  SHIFT PASS, SCAN PASS
+   flat_timing                     FLAT PASS
+     func slow setup 0.9 ps, hold 12.3 ps; func fast hold 9.4 ps
+     shift slow hold 14.5 ps; shift fast hold 10.5 ps
+   correlation --level ddm_top     FAIL: capacitance 49.6% of 4,474 nets
+                                   within 10% (median +3.6%, mean +9.7%);
+                                   WNS gap -3.4 ps, 0 of 10,510 endpoints
+                                   that met 20 ps fail extracted
+   margins --level ddm_top         FAIL: setup p99 placement 212.8 ps
+                                   (margin 45), clock tree 67.2 (30),
+                                   global route 24.4 (20); hold p99 clock
+                                   tree 16.7 (15), global route 12.6 (10);
+                                   no endpoint over a margin fails
+
+The first sign-off run of the top on run 07 (commit cc20a91) failed slack,
+electrical, clocks and IR only on their stale pending rows ("nothing fails
+under the pending row"), failed ``levels`` because the partition's GDS had
+been streamed again during the run, and failed ``record`` on the old
+figures. Gate-level simulation stayed open: every run stopped on a
+partition check that fires before reset.
+
+.. code-block:: text
+
+   OPEN  gatesim  0 of 24 items passed
+   fail synth/test=workload: fails from seed3, ones: %Error:
+   ddm_stage.sv:120: Assertion failed in
+   ddm_top_tb.dut.u_u_rx5.u_stage.g_bank[1]: staging bank 1 read and
+   written in one cycle
+
+The same fix as the result banks' check (commit cc20a91) was tried on the
+``ddm_stage`` and ``ddm_factor_store`` checks, with each check moved under
+``ifndef SYNTHESIS`` at the end of its module and its old lines kept as
+comments. The synthesized partition netlist changed (SHA-1 32e27f4 with the
+``ddm_factor_store`` change alone, against a6cb53c), which would have
+rebuilt both levels, so neither change was made. Two runs on the final
+netlist (``core_reset`` with seeds 1 and 3) also stopped, at 333.8 us in
+seed 3, on the partition's third-start check in ``u_rx0``, which counts
+only after a reset; its cause has not been found. The RTL bench runs the
+same test without that failure.

@@ -145,6 +145,17 @@ the run stopped before global or detailed routing.
      - 0
      - 30,500
      - 3,991
+   * - 07 top on run G's views (sign-off build)
+     - ``ddm_top``
+     - a67420e (sign-off at cc20a91)
+     - GDS, ``signoff`` with gate-level simulation open
+     - +5.5 (extracted, propagated)
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 33,524
+     - 4,656
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.

@@ -11,55 +11,61 @@ with eight SRAMs each) under a shared top (`ddm_top`).
 
 ![Routed top: eight partitions in two rows along the spine](runs/ddm_top_final.png)
 
-**Status: not signed off.** Neither level gives SIGNOFF PASS on the current
-build. The partition's last pass (run D of runs/04_partition_routed.rst,
-flow e0fbcf0) was signed off; rebuilt on the new wire estimate (run E,
-flow caf7b4a) it fails two checks by small margins (22 pins up to 331 ps of
-slew against 320, 3 clock pins up to 71 ps against 60). The top, with its
-designed clock tree and power grid (runs/06_top_closure.rst), now meets the
-port skew, IR drop and hold, and misses setup on long spine nets. Its sign-off
-build (run 06B, flow 3d386c7) is routed, and its sign-off run had not
-finished when these figures were written. Every miss stands in
-`signoff/pending` with its figure. Figures come from the commits named
-below and in each run record; the last commit that changed the flow is
-fd71620 (ECO stage, not in the build), the last in the build 3d386c7.
+**Status: the partition is signed off; the top is not.** The figures below
+come from the sign-off build of commit cc20a91: partition run G (flow
+9278347) and top run 07 (flow a67420e, on run G's views), recorded in
+runs/07_spine_capacity.rst. `signoff run signoff/ddm_rx.toml` gives
+SIGNOFF PASS (29 passed). `signoff run signoff/ddm_top.toml` gives
+SIGNOFF OPEN (recorded in runs/07_spine_capacity.rst). The top now meets setup, hold, slew, clock skew and slew,
+and IR drop at sign-off, and passes flat timing of the top with all eight
+partitions. What stays open is listed under *Open items* and in
+`signoff/pending`, each with its figure. Release 1.0 has not been made.
 
-**RTL freeze.** The RTL is frozen at commit e9637e9. One change followed, in
-commit 81bc69f: the partition's third-start assertion checks only after a
-reset has been seen, because the top's gate-level runs fired it before the
-partitions were reset.
+**RTL freeze.** The RTL is frozen at commit e9637e9. Two changes followed,
+both to checks that simulation runs and synthesis drops: commit 81bc69f
+(the partition's third-start check) and commit cc20a91 (the result banks'
+write-and-read check), each now starting once a reset has been seen,
+because the top's gate-level runs fired them before the partitions were
+reset. The synthesized netlists are unchanged by cc20a91 (SHA-1 a6cb53c for
+the partition).
 
 ## Targets and results
 
-The following table compares the targets with what has been measured.
+The following table compares the targets with the measured results. Every
+figure comes from the sign-off build (commit cc20a91, runs G and 07) unless
+its run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup +38.2 ps, hold +6.6 ps, extracted, both modes and corners | run E, runs/06_top_closure.rst 6.4 |
-| Core clock, top | as above | setup -148.5 ps (220 endpoints), hold -0.05 ps at sign-off (run 06A); setup -200.5 ps, hold +2.9 ps at the flow's extraction (run 06B) | runs/06_top_closure.rst 6.3, 6.6 |
-| Port register skew, top | 45.5 ps | 29.6 ps (180.6 ps in run 05) | run 06A |
-| Clock pin slew | 60 ps at TT | 71.1 ps (`ddm_rx`, 3 pins), 80.5 ps (`ddm_top`, 13 pins) | runs E and 06A |
-| Slew | 320 ps | 331.1 ps (`ddm_rx`, 22 pins at SS), 737 ps (`ddm_top`, 13 pins) | runs E and 06A |
-| Static IR drop | 1% partition, 2% top | 0.69% / 0.63% (`ddm_rx`, fed at the top's M7 landings), 1.06% / 1.30% (`ddm_top`, 16 um bump pads at 50 um per rail; 16.5% / 20.4% in run 05) | runs E and 06A |
+| Core clock, partition | 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup +14.2 ps, hold +11.7 ps, extracted, both modes and corners | G |
+| Core clock, top | as above | setup +5.5 ps, hold +9.4 ps, extracted, both modes and corners | 07 |
+| Flat timing, top with eight partitions | met in every mode and corner | `func` setup +0.9 ps, hold +12.3 ps (slow) and +9.4 ps (fast); `shift` hold +14.5 / +10.5 ps | 07, `scripts/flat_timing.sh` |
+| Port register skew | 45.5 ps | 41.9 ps (top), 17.5 ps (`ddm_rx`) | G and 07 |
+| Clock pin slew | 60 ps at TT | within the limit at both levels (sign-off `clocks` passes) | G and 07 |
+| Slew | 320 ps | within the limit at both levels (sign-off `electrical` passes) | G and 07 |
+| Static IR drop | 1% partition, 2% top | 0.69% (`ddm_rx`, fed at the top's M7 landings), 1.09% VDD / 0.87% VSS (`ddm_top`, 16 um bump pads at 50 um per rail) | G and 07 |
 | Throughput | 16,384 / LANES cycles per cell | 8,192 at LANES = 2 (`FIGURE cell_cycles 8192`) | `ddm_top_tb +test=workload` |
-| Cells | about 28,000 per partition, about 17,000 at the top (statement of work) | partition 29,083 synthesized, 30,389 placed (run E); top 27,611 synthesized (specification 4.5 gives it by unit), 35,322 placed in run 05 | runs E and 05 |
-| Die area | 12,400 um2 (`ddm_rx`), 127,600 um2 (`ddm_top`) | 12,249 um2 (run E); 126,150 um2 (run 05 outline, unchanged) | sign-off `die_area_um2` |
-| SLVT share | at most 35% per level | 0.15% (`ddm_rx`, run D), 8.08% (`ddm_top`, run 05); not rerun on run 06B | `scripts/check_vt_share.py` |
+| Cells | about 28,000 per partition, about 17,000 at the top (statement of work) | partition 29,083 synthesized, 30,500 placed; top 27,611 synthesized (specification 4.5 gives it by unit), 33,524 placed | G and 07 |
+| Die area | 12,400 um2 (`ddm_rx`), 127,600 um2 (`ddm_top`) | 12,249 um2 and 126,147 um2 | sign-off `die_area_um2` |
+| Power | -- | 51.2 mW per partition, 10.1 mW in the top's own cells, about 420 mW for the block (typical corner, sustained workload) | G and 07 |
+| SLVT share | at most 35% per level | 0.06% (`ddm_rx`), 4.87% (`ddm_top`) | `scripts/check_vt_share.py` |
 | Hypothesis decision | at most 8 cycles | 7 cycles in every partition | `scripts/decision_latency.sh` |
-| Bench, coverage, mutants | every run, 90% lines and branches, 26/30 and 14/20 | 11 of 11 (`ddm_rx_tb`), 12 of 12 (`ddm_top_tb`); coverage 100%; mutants `ddm_rx` 30 and 19 (run E), `ddm_top` 29 and 17 (run 05) | sign-off |
-| Scan shift | every chain flushes 0011 | pass on run E (partition) and on run 05 (top) | `scripts/scan_shift.sh` |
-| Four-state reset | no control output unknown | pass on the RTL and on the routed netlists of run 05 | `scripts/reset_4state.sh [--netlist]` |
-| Flat timing | met in every mode and corner | fails on run 05 (setup -91.2 ps, hold -80.0 ps); not rerun | `scripts/flat_timing.sh` |
-| Correlation | 10% on 90% of nets; GRT WNS within its margin | capacitance 58.2% (`ddm_rx`, run E); WNS gap -0.4 ps and no failing endpoint (`ddm_rx`) | `scripts/correlation.py` |
-| DRC, LVS | clean | clean on run E (`ddm_rx`) and run 05 (`ddm_top`) | sign-off |
+| Bench, coverage, mutants | every run, 90% lines and branches, 26/30 and 14/20 | 11 of 11 (`ddm_rx_tb`), 16 of 16 (`ddm_top_tb`); coverage 100%; mutants `ddm_rx` 100% and 95% (control) | sign-off |
+| Gate-level simulation | every run | `ddm_rx` 16 of 16; `ddm_top` 0 of 24: every run stops on a partition check that fires before the partitions are reset (pending) | G and 07 |
+| Scan shift | every chain flushes 0011 | pass at both levels (40 chains at the top) | `scripts/scan_shift.sh` |
+| Four-state reset | no control output unknown | pass on the RTL and on the routed netlists | `scripts/reset_4state.sh [--netlist]` |
+| Correlation | 10% on 90% of nets; GRT WNS within its margin | capacitance 59.1% (`ddm_rx`), 49.6% (`ddm_top`); WNS gap -3.4 ps and no failing endpoint (`ddm_top`); WNS gap 3.7 ps and no failing endpoint (`ddm_rx`) | `scripts/correlation.py` |
+| Stage margins | each margin covers its stage's optimism | `ddm_rx`: placement misses (99th percentile 141.3 ps against 45), clock tree and global route pass; `ddm_top`: setup margins of placement (212.8 ps), clock tree (67.2 ps) and global route (24.4 ps) and both hold margins miss at the 99th percentile, with no endpoint failing at sign-off | `scripts/margins.py` |
+| Pin channels | hold buffers only | pass (`ddm_rx`) | `scripts/check_floorplan.py --stage final` |
+| DRC, LVS | clean | clean at both levels (the top: 0 violations; 321,054 markers in rules that stock blocks break too are not judged) | sign-off |
 
 The cell counts are counted three ways. The statement of work's estimates
 and the synthesized counts are cells of each level's synthesized netlist.
 Placed counts add the clock tree, scan buffers and timing repair. The
-sign-off command's `all_levels_cells` (219,970 in run 05) sums its own
-`logic_cells` figure of each copy (24,346 per partition, 25,202 at the top),
-which leaves out part of the synthesized buffering, so it is not eight times
-the placed partition plus the placed top (277,018).
+sign-off command's `all_levels_cells` sums its own `logic_cells` figure of
+each copy (24,346 per partition), which leaves out part of the synthesized
+buffering, so it is not eight times the placed partition plus the placed
+top (8 x 30,500 + 33,524 = 277,524 in runs G and 07).
 
 ## Layout of the repository
 
@@ -101,7 +107,7 @@ top, and `signoff run --early` at both levels.
 | `make top-final` | top through routing with the partition views |
 | `make signoff` | both levels to GDS, then `signoff run` at both levels and every own check |
 | `make handoff`, `make handoff-check` | hand-off views of both levels in `build/handoff`, and the top's set timed in `sta` against the sign-off report |
-| `make build/LEVEL/5_3_eco.odb` | post-route ECO on the extracted database (`ECO_SETTINGS=ECO_HOLD_MARGIN=12`) |
+| `make build/LEVEL/5_3_eco.odb` | post-route ECO on the extracted database, which the final stage builds on (its margins can be changed with `ECO_SETTINGS=ECO_HOLD_MARGIN=...`) |
 | `scripts/reset_4state.sh --netlist` | four-state reset simulation of the routed netlists |
 | `scripts/margins.py` | stage margins against the extracted endpoint slack |
 | `make images` | layout pictures in `runs/` |
@@ -114,22 +120,24 @@ the content of its inputs changes.
 
 ## Open items
 
-Each miss stands in `signoff/pending`. The main ones are:
+Each miss stands in `signoff/pending` with its figure. They are:
 
-- The top's setup on long spine nets from partition outputs to the framer
-  and register block (run 06A -148.5 ps at sign-off; run 06B -200.5 ps at
-  the flow's extraction), and its remaining slew and clock-pin slew. The
-  sign-off run of run 06B had not finished.
-- The partition's slew (22 pins) and clock-pin slew (3 pins) on the new
-  estimate. The ECO stage (`make build/ddm_rx/5_3_eco.odb`) cleared the slew
-  at the flow's extraction (39 pins to none) but does not feed the build yet.
-- The memory pin channels of the partition hold a few cells other than hold
-  buffers.
-- The capacitance correlation (58.2% against 90%) after three estimates, and
-  the stage margins of placement and global route against their measured
-  optimism (`scripts/margins.py`).
-- Flat timing, the top's endpoint correlation, its four-state netlist run,
-  SLVT share and hand-off check have not been rerun on the sign-off build.
+- The top's gate-level simulation (`ddm_top:gatesim`). Every run stops on a
+  partition check that fires before the top's reset synchronizers have
+  reset the partitions (`ddm_stage`, staging bank read and written in one
+  cycle). The same fix as commits 81bc69f and cc20a91 was tried on the
+  `ddm_stage` and `ddm_factor_store` checks, but it changed the frozen
+  partition netlist, so it was not made. Two final-netlist runs also stop on
+  the partition's third-start check after a reset; that cause has not been
+  found.
+- The capacitance correlation (59.1% at `ddm_rx`, 49.6% at `ddm_top`,
+  against 90%) after three estimates (specification 8.3).
+- The stage margins against their measured optimism (`scripts/margins.py`);
+  no endpoint over a margin fails at sign-off.
+- `make handoff` and `make handoff-check` have not been run on the sign-off
+  build.
+- Release 1.0 has not been made: `signoff run --release` needs every item
+  closed.
 - Mutant survivors and the checks that answer them are listed in
   runs/03_mutants.rst. Coverage exclusions, each with its reason, are in the
   sign-off configurations.
