@@ -499,9 +499,9 @@ are given in the following table.
 The top drew 416 mW in run 05, of which the partitions took 406 mW, so each
 rail carried 594 mA, about 12 mA per VDD bump (specification, section 6.3).
 One partition draws 51.2 mW at
-the sustained workload (run G). On the sign-off build the top's own cells
-draw 10.1 mW on the workload run at the typical corner (run 07), so the
-block draws about 420 mW with its eight partitions. The memories' power is a stated figure, so every drop above is
+the sustained workload (run G). On the sign-off build the block draws
+419.6 mW on the workload run at the typical corner, of which 10.1 mW in
+the top's own cells (run 07). The memories' power is a stated figure, so every drop above is
 an estimate.
 
 5.3 Bump points assumed

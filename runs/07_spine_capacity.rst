@@ -259,3 +259,24 @@ netlist (``core_reset`` with seeds 1 and 3) also stopped, at 333.8 us in
 seed 3, on the partition's third-start check in ``u_rx0``, which counts
 only after a reset; its cause has not been found. The RTL bench runs the
 same test without that failure.
+
+A second full run, with the pending list and ``runs/signoff.csv`` brought
+up to date, passed slack, electrical, clocks, IR, DRC, LVS, routing,
+mutants and levels, but found the top's synthesized netlist missing: a
+``make handoff`` started during the first run had begun the top's
+synthesis again (its signature still held RTL from the rejected check
+moves) and was stopped after it had cleared the results folder. The
+netlist was synthesized again (SHA-1 85456ef, as before), and that run's
+``power_mw`` (419.6 mW, each partition counted at its own run's 51.2 mW)
+replaced the first run's 10.1 mW, which had been read while the
+partition's own run was being redone. The last run is given in 7.7.
+
+7.7 Last sign-off run of the top
+================================
+
+``signoff run signoff/ddm_top.toml`` at commit 4e834c7 with the record of
+this section's parent commit, on run 07 and run G. Every check up to the
+layout decks passed: lock, size, structure, crossings, equiv, design,
+placement, bench, grid, electrical, parasitics, slack, corners, coverage,
+macros, power, constrained, clocks, exceptions, sdc, mutants, LVS, RTL, IR
+and routing. Gate-level simulation stays open (7.6).

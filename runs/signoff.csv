@@ -22,7 +22,7 @@ ddm_top,hold_slack_ns,0.009446
 ddm_top,lane_cycles_per_cell,16384
 ddm_top,max_delays_ns,0.909
 ddm_top,period_ns,0.909
-ddm_top,power_mw,10.092
+ddm_top,power_mw,419.63
 ddm_top,setup_slack_ns,0.005536
 ddm_top,synth_cells,27611
 ddm_top,timed_endpoints,21296

@@ -47,7 +47,7 @@ its run says otherwise.
 | Throughput | 16,384 / LANES cycles per cell | 8,192 at LANES = 2 (`FIGURE cell_cycles 8192`) | `ddm_top_tb +test=workload` |
 | Cells | about 28,000 per partition, about 17,000 at the top (statement of work) | partition 29,083 synthesized, 30,500 placed; top 27,611 synthesized (specification 4.5 gives it by unit), 33,524 placed | G and 07 |
 | Die area | 12,400 um2 (`ddm_rx`), 127,600 um2 (`ddm_top`) | 12,249 um2 and 126,147 um2 | sign-off `die_area_um2` |
-| Power | -- | 51.2 mW per partition, 10.1 mW in the top's own cells, about 420 mW for the block (typical corner, sustained workload) | G and 07 |
+| Power | -- | 51.2 mW per partition, 419.6 mW for the block (sign-off `power_mw`; 10.1 mW of it in the top's own cells) for the block (typical corner, sustained workload) | G and 07 |
 | SLVT share | at most 35% per level | 0.06% (`ddm_rx`), 4.87% (`ddm_top`) | `scripts/check_vt_share.py` |
 | Hypothesis decision | at most 8 cycles | 7 cycles in every partition | `scripts/decision_latency.sh` |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26/30 and 14/20 | 11 of 11 (`ddm_rx_tb`), 16 of 16 (`ddm_top_tb`); coverage 100%; mutants `ddm_rx` 100% and 95% (control) | sign-off |
