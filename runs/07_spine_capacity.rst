@@ -278,5 +278,14 @@ partition's own run was being redone. The last run is given in 7.7.
 this section's parent commit, on run 07 and run G. Every check up to the
 layout decks passed: lock, size, structure, crossings, equiv, design,
 placement, bench, grid, electrical, parasitics, slack, corners, coverage,
-macros, power, constrained, clocks, exceptions, sdc, mutants, LVS, RTL, IR
-and routing. Gate-level simulation stays open (7.6).
+macros, power, constrained, clocks, exceptions, sdc, mutants, LVS, RTL, IR,
+routing, DRC, levels, goals and record. Gate-level simulation stays open
+(7.6).
+
+.. code-block:: text
+
+   figures: synth_cells=27611 die_area_um2=1.2615e+05 cell_area_um2=4656.1
+   wire_length_um=4.1361e+05 power_mw=419.63 period_ns=0.909
+   setup_slack_ns=0.005536 hold_slack_ns=0.009446 timed_endpoints=21296
+   SIGNOFF OPEN ddm_top (not signed off): 29 passed; open: gatesim; not
+   applicable: frozen, antenna, rebuilt, faults

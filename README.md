@@ -16,7 +16,7 @@ come from the sign-off build of commit cc20a91: partition run G (flow
 9278347) and top run 07 (flow a67420e, on run G's views), recorded in
 runs/07_spine_capacity.rst. `signoff run signoff/ddm_rx.toml` gives
 SIGNOFF PASS (29 passed). `signoff run signoff/ddm_top.toml` gives
-SIGNOFF OPEN (recorded in runs/07_spine_capacity.rst). The top now meets setup, hold, slew, clock skew and slew,
+SIGNOFF OPEN: 29 passed, gate-level simulation open (runs/07_spine_capacity.rst, 7.7; sign-off runs at commits cc20a91 to c62aa53, which change only records and documents). The top now meets setup, hold, slew, clock skew and slew,
 and IR drop at sign-off, and passes flat timing of the top with all eight
 partitions. What stays open is listed under *Open items* and in
 `signoff/pending`, each with its figure. Release 1.0 has not been made.
