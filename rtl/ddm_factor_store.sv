@@ -58,7 +58,7 @@ module ddm_factor_store
 
   always @(posedge clk) begin
     if (rst_n)
-      assert (!(fetch && bus_access))
+      assert (!ddm_rx.checks_armed || !(fetch && bus_access))
         else $error("factor read by the engine and the register bus at once");
   end
 

@@ -81,9 +81,9 @@ module ddm_result
   end
 
   // The check that a write and a read never meet on one bank is at the end
-  // of the module: it starts once a reset has been seen, and synthesis,
-  // which drops it, does not read it, so that every synthesized cell keeps
-  // the source line that it had at the RTL freeze.
+  // of the module: it holds after a reset in functional operation, and
+  // synthesis, which drops it, does not read it, so that every synthesized
+  // cell keeps the source line that it had at the RTL freeze.
   //
 
   assign busy = writing || (|we_q);
@@ -146,16 +146,10 @@ module ddm_result
   // ---------------------------------------------------------------------------
 
 `ifndef SYNTHESIS
-  // The state before the first reset is arbitrary, and at the top the
-  // partition's reset arrives some cycles after power-up, so the check
-  // starts once a reset has been seen
-  logic reset_seen;
-  initial reset_seen = 1'b0;
-
+  // Armed and disarmed by the partition (ddm_rx, Checks), so that neither
+  // the state before the first reset nor a shift of the scan chains trips it
   always @(posedge clk) begin
-    if (!rst_n)
-      reset_seen <= 1'b1;
-    if (reset_seen && rst_n)
+    if (ddm_rx.checks_armed && rst_n)
       assert (!(writing && read && bank == read_bank))
         else $error("result bank %0d read and written in one cycle", bank);
   end

@@ -256,4 +256,45 @@ module ddm_rx
   assign scan_in_unused = scan_in;
   assign scan_out       = '0;
 
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // The checks of the units (ddm_stage, ddm_factor_store, ddm_result,
+  // ddm_rx_ctrl) hold in functional operation after a reset, and read
+  // checks_armed. The state before the first reset is arbitrary. A shift
+  // loads every register of the netlist, the top's reset synchronizer and
+  // reset tree included, which can then hold rst_n low for up to four
+  // cycles while the logic that drives the partition runs unreset. The
+  // checks are therefore off while scan_en is high, and armed by a reset of
+  // at least CHECK_ARM_CYCLES cycles; the minimum core reset is 64.
+  // Synthesis ignores the checks and leaves checks_armed undriven and
+  // unread; it is declared here so that the checks' text binds there too.
+  logic checks_armed;
+
+`ifndef SYNTHESIS
+  localparam int CHECK_ARM_CYCLES = 8;
+
+  logic [3:0] check_reset_cycles;
+
+  initial begin
+    check_reset_cycles = '0;
+    checks_armed       = 1'b0;
+  end
+
+  always @(posedge clk_core) begin
+    if (scan_en) begin
+      check_reset_cycles <= '0;
+      checks_armed       <= 1'b0;
+    end else if (!rst_n) begin
+      if (check_reset_cycles == 4'(CHECK_ARM_CYCLES - 1))
+        checks_armed <= 1'b1;
+      else
+        check_reset_cycles <= check_reset_cycles + 1'b1;
+    end else begin
+      check_reset_cycles <= '0;
+    end
+  end
+`endif
+
 endmodule

@@ -198,9 +198,9 @@ module ddm_rx_ctrl
     end
   end
 
-  // The state before the first reset is arbitrary, and at the top the
-  // partition's reset arrives some cycles after power-up, so the check
-  // starts once a reset has been seen
+  // The check starts once a reset has been seen, and holds only while the
+  // partition has its checks armed (ddm_rx, Checks), since a shift of the
+  // scan chains leaves the logic that drives the partition arbitrary
   logic reset_seen;
   initial reset_seen = 1'b0;
 
@@ -208,7 +208,7 @@ module ddm_rx_ctrl
     if (!rst_n)
       reset_seen <= 1'b1;
     if (reset_seen && rst_n && go_valid_q)
-      assert (!(queued && !cell_last))
+      assert (!ddm_rx.checks_armed || !(queued && !cell_last))
         else $error("third start while two cells are held");
   end
 

@@ -116,7 +116,7 @@ module ddm_stage
     // The top opens a bank for samples only once its cells are computed
     always @(posedge clk) begin
       if (rst_n)
-        assert (!(write_here && read_here))
+        assert (!ddm_rx.checks_armed || !(write_here && read_here))
           else $error("staging bank %0d read and written in one cycle", b);
     end
   end
