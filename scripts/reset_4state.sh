@@ -86,7 +86,7 @@ files=$(python3 -c "import json, sys; print(' '.join('$source_root/' + f for f i
 # gate is listed from the flattened netlist and checked by name in Icarus.
 # The frontend names a module once for each instance, hence the wildcards.
 yosys -q -l "$work/yosys.log" -p "
-  read_slang --keep-hierarchy --top ddm_top -y $source_root/rtl $files $memories tb/ddm_icg_model.sv
+  read_slang --keep-hierarchy --ignore-assertions --top ddm_top -y $source_root/rtl $files $memories tb/ddm_icg_model.sv
   blackbox ICGx1_ASAP7_75t_L* fakeram7_128x64* fakeram7_64x28* fakeram_256x64*
   hierarchy -top ddm_top
   proc
