@@ -268,14 +268,12 @@ module ddm_rx
   // cycles while the logic that drives the partition runs unreset. The
   // checks are therefore off while scan_en is high, and armed by a reset of
   // at least CHECK_ARM_CYCLES cycles; the minimum core reset is 64.
-  // Synthesis ignores the checks and leaves checks_armed undriven and
-  // unread; it is declared here so that the checks' text binds there too.
-  logic checks_armed;
-
-`ifndef SYNTHESIS
+  // Synthesis ignores the checks, so that these registers drive nothing
+  // there and are removed.
   localparam int CHECK_ARM_CYCLES = 8;
 
   logic [3:0] check_reset_cycles;
+  logic       checks_armed;
 
   initial begin
     check_reset_cycles = '0;
@@ -295,6 +293,5 @@ module ddm_rx
       check_reset_cycles <= '0;
     end
   end
-`endif
 
 endmodule
