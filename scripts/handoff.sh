@@ -34,7 +34,7 @@ for level in ddm_rx ddm_top; do
 done
 
 # ---------------------------------------------------------------------------
-# Netlist and SDC of each mode
+# Netlist, and the SDC of each mode and corner
 # ---------------------------------------------------------------------------
 
 for level in ddm_rx ddm_top; do
@@ -42,10 +42,12 @@ for level in ddm_rx ddm_top; do
   rm -rf "$out"
   mkdir -p "$out" "$build/$level/logs"
   for mode in func shift; do
-    log=$build/$level/logs/handoff_$mode
-    LEVEL=$level BUILD_DIR=$build/$level TECH_DIR=$tech THREADS=$threads MODE=$mode HANDOFF_DIR=$out \
-      taskset -c "$cpus" openroad -exit -no_splash -log "$log.log" flow/scripts/handoff.tcl \
-      > "$log.out" 2>&1 || { tail -n 20 "$log.out"; fail "openroad stopped in $level $mode"; }
+    for corner in slow typical fast; do
+      log=$build/$level/logs/handoff_${mode}_$corner
+      LEVEL=$level BUILD_DIR=$build/$level TECH_DIR=$tech THREADS=$threads MODE=$mode CORNER=$corner \
+        HANDOFF_DIR=$out taskset -c "$cpus" openroad -exit -no_splash -log "$log.log" flow/scripts/handoff.tcl \
+        > "$log.out" 2>&1 || { tail -n 20 "$log.out"; fail "openroad stopped in $level $mode $corner"; }
+    done
   done
 done
 
@@ -79,7 +81,9 @@ done
 
 for level in ddm_rx ddm_top; do
   out=$build/handoff/$level
-  for file in $level.gds $level.lef $level.v $level.spef ${level}_func.sdc ${level}_shift.sdc \
+  for file in $level.gds $level.lef $level.v $level.spef \
+              ${level}_func_slow.sdc ${level}_func_typical.sdc ${level}_func_fast.sdc \
+              ${level}_shift_slow.sdc ${level}_shift_typical.sdc ${level}_shift_fast.sdc \
               ${level}_slow.lib ${level}_typical.lib ${level}_fast.lib; do
     [ -s "$out/$file" ] || fail "missing $out/$file"
   done

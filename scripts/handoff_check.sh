@@ -15,11 +15,11 @@ cpus=${CPUS:-0-7}
 out_dir=$build/handoff_check
 mkdir -p "$out_dir"
 
-# Both timers read the same netlist, SPEF and constraints, except that the
-# SDC picks each port budget's reference register once for all corners,
-# where sign-off picks one per corner. Port paths move by the difference
-# in arrival between the two registers.
-tolerance=${TOLERANCE:-3.0}
+# Both timers read the same netlist and SPEF, and constraints whose port
+# budgets count from the register that each corner's session picks. The
+# figures are held to sign-off's within the tolerance, which leaves room
+# for rounding only: both print to 0.01 ps, and the SDC holds four digits.
+tolerance=${TOLERANCE:-0.5}
 
 fail() {
   echo "$1"
@@ -27,7 +27,8 @@ fail() {
   exit 1
 }
 
-for file in ddm_top.v ddm_top.spef ddm_top.gds ddm_top_func.sdc ddm_top_shift.sdc \
+for file in ddm_top.v ddm_top.spef ddm_top.gds ddm_top_func_slow.sdc ddm_top_func_typical.sdc \
+            ddm_top_func_fast.sdc ddm_top_shift_slow.sdc ddm_top_shift_typical.sdc ddm_top_shift_fast.sdc \
             ddm_rx_slow.lib ddm_rx_typical.lib ddm_rx_fast.lib; do
   [ -s "$handoff_dir/ddm_top/$file" ] || fail "missing $handoff_dir/ddm_top/$file"
 done

@@ -29,7 +29,7 @@ read_liberty $handoff_dir/ddm_top/ddm_rx_$corner.lib
 read_verilog $handoff_dir/ddm_top/ddm_top.v
 link_design ddm_top
 
-read_sdc $handoff_dir/ddm_top/ddm_top_$mode.sdc
+read_sdc $handoff_dir/ddm_top/ddm_top_${mode}_$corner.sdc
 read_spef $handoff_dir/ddm_top/ddm_top.spef
 
 # OpenSTA passes no rising edge through an ASAP7 clock gate whose test

@@ -1,6 +1,6 @@
 # ---------------------------------------------------------------------------
 # handoff.tcl
-# Hand-off netlist and SDC of one level and mode
+# Hand-off SDC of one level, mode and corner, and the netlist
 # ---------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] common.tcl]
@@ -10,32 +10,28 @@ set handoff_dir [file normalize $::env(HANDOFF_DIR)]
 file mkdir $handoff_dir
 
 # ---------------------------------------------------------------------------
-# Design at every corner
+# Design at one corner
 # ---------------------------------------------------------------------------
 
-# With the three corners loaded, each port budget counts from the register
-# nearest the mean clock arrival at all of them, so one SDC serves each
-# corner's run
-define_corners slow typical fast
-foreach corner {slow typical fast} {
-  foreach lib $cell_libs($corner) {
-    read_liberty -corner $corner $lib
-  }
-  if {$level eq "ddm_top"} {
-    read_liberty -corner $corner $partition_dir/ddm_rx_$corner.lib
-  } else {
-    foreach lib $macro_libs {
-      read_liberty -corner $corner $lib
-    }
+# Each port budget counts from the register nearest the mean clock arrival.
+# Sign-off times one corner a session and picks that register at each
+# corner, so the hand-off SDC is written once for each mode and corner, each
+# in a session with only that corner loaded. With the three corners loaded
+# together, one register served all three, and port paths moved from
+# sign-off's by the difference in arrival between the two registers.
+set corner $::env(CORNER)
+foreach lib $cell_libs($corner) {
+  read_liberty $lib
+}
+if {$level eq "ddm_top"} {
+  read_liberty $partition_dir/ddm_rx_$corner.lib
+} else {
+  foreach lib $macro_libs {
+    read_liberty $lib
   }
 }
 read_db $build_dir/final.odb
-
-# Read once for all corners, the SPEF left the typical and fast clock
-# arrivals 3 to 6 ps short of a session with that corner alone
-foreach corner {slow typical fast} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+read_spef $build_dir/final.spef
 
 # OpenSTA passes no rising edge through an ASAP7 clock gate whose test
 # enable is held at 1. While the shift SDC picks its reference registers,
@@ -54,10 +50,8 @@ read_sdc $project_dir/flow/sdc/${level}_${mode}.sdc
 set_propagated_clock [all_clocks]
 
 foreach clock [all_clocks] {
-  foreach corner {slow typical fast} {
-    puts [format "%s %s %s: mean register clock latency %.1f ps" $mode [get_full_name $clock] $corner \
-      [mean_clock_arrival [get_full_name $clock] $corner]]
-  }
+  puts [format "%s %s %s: mean register clock latency %.1f ps" $mode [get_full_name $clock] $corner \
+    [mean_clock_arrival [get_full_name $clock]]]
 }
 if {$mode eq "shift"} {
   unset_case_analysis $gate_enables
@@ -69,7 +63,7 @@ if {$mode eq "shift"} {
 
 # The timer writes the constraints as it holds them, with every reference
 # pin resolved, so that the file reads without the project's SDC helpers
-write_sdc -no_timestamp -digits 4 $handoff_dir/${level}_$mode.sdc
+write_sdc -no_timestamp -digits 4 $handoff_dir/${level}_${mode}_$corner.sdc
 
 # ---------------------------------------------------------------------------
 # Netlist
@@ -77,7 +71,7 @@ write_sdc -no_timestamp -digits 4 $handoff_dir/${level}_$mode.sdc
 
 # Fill and tap cells have no timing view and are left out. The GDS holds
 # them.
-if {$mode eq "func"} {
+if {$mode eq "func" && $corner eq "slow"} {
   set physical {}
   foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
