@@ -15,8 +15,9 @@ demodulator ports*, and its floorplan, clocking and budgets in
 *Doppler-division MIMO demodulator: specification*.
 
 The sign-off build is partition run G and top run 07 (runs/07_spine_capacity.rst),
-from commit cc20a91. The partition gives SIGNOFF PASS there. The top's
-state at sign-off is given in section 9, with every check that stays open.
+signed off at commit 14757af (runs/08_release.rst): both levels give
+SIGNOFF PASS there. The project's own checks that stay open are given in
+section 9.
 Every figure in this document names the run that gave it. The runs are
 listed in the following table, and their records are kept in ``runs/``.
 
@@ -47,7 +48,13 @@ listed in the following table, and their records are kept in ``runs/``.
    * - 07
      - ``ddm_top``
      - flow at a67420e, partition views of run G (sign-off build)
-     - ``signoff run signoff/ddm_top.toml`` at commit cc20a91
+     - ``signoff run signoff/ddm_top.toml`` at commit cc20a91, SIGNOFF OPEN
+       (gate-level simulation)
+   * - 08
+     - both
+     - layouts of runs G and 07
+     - ``signoff run`` at commit 14757af, SIGNOFF PASS at both levels;
+       ``make handoff-check`` at commit 05b4c01
 
 The pins stand on the edges given in the following table. Pins on the
 north and south edges are on M5 and those on the east and west edges on
@@ -306,15 +313,17 @@ and 27 ps of setup and 8 ps of hold uncertainty. Each input is driven by a
 4.2 Limits at the top's pins
 ----------------------------
 
-Each Liberty view holds setup and hold values that are scalars, valid only
-up to the input transition that the block was closed with. The view gives
-every input a ``max_transition`` equal to the transition of the sign-off
-driver at that pin's own load at the view's corner, rounded down to
-0.01 ps. It gives every output a ``max_capacitance`` equal to what its
-driver allows beyond the block's own wire and pins. The chip must meet
-both limits at every pin, in each corner's view. The values are those of
-the hand-off views of the sign-off build; ``make handoff`` was not run on
-that build, so no value is quoted here.
+Each Liberty view gives every input a ``max_transition`` equal to the
+smallest transition limit of the cells that the input drives inside the
+block, and every output a ``max_capacitance`` equal to what its driver
+allows beyond the block's own wire and pins. The chip must meet both limits
+at every pin, in each corner's view. In the hand-off views of the sign-off
+build (runs/08_release.rst, 8.4) every input of either level carries
+320 ps, and the outputs carry 165.9 to 367.7 fF (``ddm_top``) and 91.9 to
+184.2 fF (``ddm_rx``). The views' setup and hold values are scalars taken
+at the transition of the sign-off driver at each pin (11 to 16 ps at the
+slow corner), so an input driven with a slower transition is timed
+correctly only in flat timing of the netlists.
 
 4.3 Partition assumptions
 -------------------------
@@ -641,8 +650,9 @@ each set are given in the following table.
        have no timing view and are kept in the GDS
    * - ``LEVEL.spef``
      - parasitics extracted by OpenRCX from the routed database
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints of each mode as the timer holds them
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - constraints of each mode (``func``, ``shift``) and corner (``slow``,
+       ``typical``, ``fast``) as the timer holds them
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing model of each corner with the pin limits of 4.2 and the mean
        clock latency as a note
@@ -654,18 +664,23 @@ ASAP7 has one OpenRCX rules file with one process corner, so the one SPEF of
 a level serves the slow, typical and fast runs alike. The SDC files are
 written with every reference pin resolved, so they read without the
 project's SDC helpers. Each port budget in them counts from the register
-nearest the mean arrival at all three corners together, where sign-off picks
-one per corner. ``make handoff-check`` times the top's set in ``sta`` and
-holds it to the sign-off report of the same layout within 3 ps. The set of
-the sign-off build and its check were not made: ``make handoff`` and
-``make handoff-check`` have not been run on the layouts of runs G and 07.
+nearest the mean clock arrival at its corner, as at sign-off, so each mode
+has one file for each corner. ``make handoff-check`` times the top's set in
+``sta``, one session for each mode and corner with only that corner loaded,
+and holds the worst setup and hold, and the worst paths into and out of the
+partitions, to the sign-off report of the same layout within 0.5 ps. On the
+sign-off build all 36 figures agree within 0.01 ps (runs/08_release.rst,
+8.4). An earlier form of the set, with one SDC for each mode written with
+the three corners loaded, missed sign-off by 3.25 ps on the shift-mode port
+paths at the slow corner, and the check failed it.
 
 9. Known limitations
 ====================
 
-The partition is signed off (run G). The top is not: the misses that
-stand in ``signoff/pending`` on the sign-off build are given in the
-following table with their figures.
+Both levels are signed off on the sign-off build (SIGNOFF PASS, runs G
+and 07 at commit 14757af, runs/08_release.rst). Two of the project's own
+checks miss their targets; they stand in ``signoff/pending`` and are given
+in the following table with their figures.
 
 .. list-table::
    :header-rows: 1
@@ -673,13 +688,6 @@ following table with their figures.
    * - Row
      - Figure on the sign-off build
      - Run
-   * - ``ddm_top:gatesim``
-     - every gate-level run of the top stops on a partition check that
-       fires before the top's reset synchronizers have reset the
-       partitions (``ddm_stage``, staging bank read and written in one
-       cycle); two final-netlist runs also stop on the partition's
-       third-start check after reset, cause not found
-     - 07
    * - ``correlation_cap``
      - 59.1% (``ddm_rx``) and 49.6% (``ddm_top``) of nets over 20 um with a
        global-route capacitance within 10% of OpenRCX, against 90%
@@ -694,8 +702,9 @@ following table with their figures.
 The rows of the top's slack, slew, clocks and IR drop, of flat timing, of
 the four-state netlist run, of the endpoint correlation and of the
 partition's slew, clock slew and pin channels were closed by runs G and 07
-(runs/07_spine_capacity.rst). The hand-off set of the sign-off build has not
-been built or checked. The following limitations hold as well.
+(runs/07_spine_capacity.rst), and the row of the top's gate-level
+simulation by the partition checks' fix of runs/08_release.rst. The
+following limitations hold as well.
 
 * The 64 memories are the kit's abstract macros. They have no layout, so
   the GDS leaves their cells empty. Their timing views are typical only and

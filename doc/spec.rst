@@ -1229,7 +1229,11 @@ after both resets. The runs above check that it then behaves as after a
 power-up, that the clock gates close again when ``scan_en`` falls, and that
 no port is judged while the state is not defined. Because gate-level
 simulation repeats every run on the stitched netlists, the same runs apply a
-real shift there.
+real shift there. In the top's gate-level runs the partitions are in RTL,
+and a shift there gives them random resets and commands from the top's
+chains, so the partition's own checks are off while ``scan_en`` is high and
+are armed again by a reset of at least 8 cycles (``ddm_rx``, Checks); from
+power-up they start at the first such reset (runs/08_release.rst).
 
 9.3 Items without a run
 -----------------------

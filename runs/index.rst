@@ -156,6 +156,29 @@ the run stopped before global or detailed routing.
      - 0
      - 33,524
      - 4,656
+   * - 08 sign-off of runs G and 07 with the armed partition checks
+     - both
+     - 14757af (``--release`` at 05b4c01)
+     - SIGNOFF PASS at both levels, ``--release`` too; hand-off check
+       within 0.01 ps
+     - +14.2 / +5.5 (extracted, propagated)
+     - 0
+     - +11.7 / +9.4
+     - 0
+     - 0
+     - 30,500 / 33,524
+     - 3,991 / 4,656
+   * - 08R release build from a clean checkout
+     - both
+     - 14757af, scripts at 05b4c01
+     - ``make signoff`` and ``make handoff-check``: SIGNOFF PASS at both levels, own checks as the sign-off build, hand-off check within 0.01 ps
+     - +14.2 / +5.5 (extracted, propagated)
+     - 0
+     - +11.7 / +9.4
+     - 0
+     - 0
+     - 30,500 / 33,524
+     - 3,991 / 4,656
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
@@ -176,4 +199,7 @@ Records:
   of the top's setup miss, the partition's M6 left to the top, split clock
   leaves, the ECO stage and threshold-voltage swaps, and the sign-off build
   (partition run G, top run 07).
+* ``08_release.rst``: the cause of the top's gate-level failures and the
+  partition checks' fix, the sign-off and release runs of both levels, the
+  hand-off set and its check, and the release build from a clean checkout.
 

@@ -11,29 +11,38 @@ with eight SRAMs each) under a shared top (`ddm_top`).
 
 ![Routed top: eight partitions in two rows along the spine](runs/ddm_top_final.png)
 
-**Status: the partition is signed off; the top is not.** The figures below
-come from the sign-off build of commit cc20a91: partition run G (flow
-9278347) and top run 07 (flow a67420e, on run G's views), recorded in
-runs/07_spine_capacity.rst. `signoff run signoff/ddm_rx.toml` gives
-SIGNOFF PASS (29 passed). `signoff run signoff/ddm_top.toml` gives
-SIGNOFF OPEN: 29 passed, gate-level simulation open (runs/07_spine_capacity.rst, 7.7; sign-off runs at commits cc20a91 to c62aa53, which change only records and documents). The top now meets setup, hold, slew, clock skew and slew,
-and IR drop at sign-off, and passes flat timing of the top with all eight
-partitions. What stays open is listed under *Open items* and in
-`signoff/pending`, each with its figure. Release 1.0 has not been made.
+**Status: both levels are signed off.** `signoff run signoff/ddm_rx.toml`
+gives SIGNOFF PASS (29 passed) and `signoff run signoff/ddm_top.toml` gives
+SIGNOFF PASS (30 passed) at commit 14757af, on the sign-off build: partition
+run G (flow 9278347) and top run 07 (flow a67420e, on run G's views),
+recorded in runs/07_spine_capacity.rst and runs/08_release.rst. The figures
+below come from that build. Two of the project's own checks miss their
+targets (capacitance correlation and stage margins); they are listed under
+*Open items* and in `signoff/pending`, each with its figure.
 
-**RTL freeze.** The RTL is frozen at commit e9637e9. Two changes followed,
-both to checks that simulation runs and synthesis drops: commit 81bc69f
-(the partition's third-start check) and commit cc20a91 (the result banks'
-write-and-read check), each now starting once a reset has been seen,
-because the top's gate-level runs fired them before the partitions were
-reset. The synthesized netlists are unchanged by cc20a91 (SHA-1 a6cb53c for
-the partition).
+**Release 1.0** is commit 05b4c01. A release build from a clean checkout
+(`make signoff`, then `make handoff-check`) reproduced the sign-off build:
+the routed DEF of each level is byte-identical, both levels give SIGNOFF
+PASS, and every own check passes except the two listed misses.
+`signoff run --release` gives SIGNOFF PASS at both levels. Both runs are
+recorded in runs/08_release.rst (8.5 and 8.6).
+
+**RTL freeze.** The RTL is frozen at commit e9637e9. The changes after it
+touch only checks that simulation runs and synthesis ignores: commits
+81bc69f and cc20a91 started the partition's third-start and result-bank
+checks once a reset had been seen, and commits 4076825 and 14757af arm the
+partition's four checks by a reset in functional operation and turn them
+off during shift, because the top's gate-level runs fired them before reset
+and during a shift of the chains (runs/08_release.rst, 8.1). Both
+synthesized netlists are byte-identical through the last three of these
+changes (SHA-1 a6cb53c for the partition, 85456ef for the top); the
+partition was synthesized again after 81bc69f (runs/06_top_closure.rst).
 
 ## Targets and results
 
 The following table compares the targets with the measured results. Every
-figure comes from the sign-off build (commit cc20a91, runs G and 07) unless
-its run says otherwise.
+figure comes from the sign-off build (runs G and 07, signed off at commit
+14757af) unless its run says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -51,12 +60,13 @@ its run says otherwise.
 | SLVT share | at most 35% per level | 0.06% (`ddm_rx`), 4.87% (`ddm_top`) | `scripts/check_vt_share.py` |
 | Hypothesis decision | at most 8 cycles | 7 cycles in every partition | `scripts/decision_latency.sh` |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26/30 and 14/20 | 11 of 11 (`ddm_rx_tb`), 16 of 16 (`ddm_top_tb`); coverage 100%; mutants `ddm_rx` 100% and 95% (control) | sign-off |
-| Gate-level simulation | every run | `ddm_rx` 16 of 16; `ddm_top` 0 of 24: every run stops on a partition check that fires before the partitions are reset (pending) | G and 07 |
+| Gate-level simulation | every run | `ddm_rx` 16 of 16; `ddm_top` 24 of 24 (synthesized and final netlists, three random starts and all ones) | 08 (commit 14757af) |
 | Scan shift | every chain flushes 0011 | pass at both levels (40 chains at the top) | `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown | pass on the RTL and on the routed netlists | `scripts/reset_4state.sh [--netlist]` |
 | Correlation | 10% on 90% of nets; GRT WNS within its margin | capacitance 59.1% (`ddm_rx`), 49.6% (`ddm_top`); WNS gap -3.4 ps and no failing endpoint (`ddm_top`); WNS gap 3.7 ps and no failing endpoint (`ddm_rx`) | `scripts/correlation.py` |
 | Stage margins | each margin covers its stage's optimism | `ddm_rx`: placement misses (99th percentile 141.3 ps against 45), clock tree and global route pass; `ddm_top`: setup margins of placement (212.8 ps), clock tree (67.2 ps) and global route (24.4 ps) and both hold margins miss at the 99th percentile, with no endpoint failing at sign-off | `scripts/margins.py` |
 | Pin channels | hold buffers only | pass (`ddm_rx`) | `scripts/check_floorplan.py --stage final` |
+| Hand-off set | the top's set times as at sign-off | 36 figures (two modes, three corners) within 0.01 ps of sign-off, against a 0.5 ps tolerance | 08, `make handoff-check` |
 | DRC, LVS | clean | clean at both levels (the top: 0 violations; 321,054 markers in rules that stock blocks break too are not judged) | sign-off |
 
 The cell counts are counted three ways. The statement of work's estimates
@@ -122,22 +132,18 @@ the content of its inputs changes.
 
 Each miss stands in `signoff/pending` with its figure. They are:
 
-- The top's gate-level simulation (`ddm_top:gatesim`). Every run stops on a
-  partition check that fires before the top's reset synchronizers have
-  reset the partitions (`ddm_stage`, staging bank read and written in one
-  cycle). The same fix as commits 81bc69f and cc20a91 was tried on the
-  `ddm_stage` and `ddm_factor_store` checks, but it changed the frozen
-  partition netlist, so it was not made. Two final-netlist runs also stop on
-  the partition's third-start check after a reset; that cause has not been
-  found.
 - The capacitance correlation (59.1% at `ddm_rx`, 49.6% at `ddm_top`,
   against 90%) after three estimates (specification 8.3).
-- The stage margins against their measured optimism (`scripts/margins.py`);
-  no endpoint over a margin fails at sign-off.
-- `make handoff` and `make handoff-check` have not been run on the sign-off
-  build.
-- Release 1.0 has not been made: `signoff run --release` needs every item
-  closed.
+- The stage margins against their measured optimism (`scripts/margins.py`):
+  the placement setup margin (45 ps) against a 99th percentile of 141.3 ps
+  (`ddm_rx`) and 212.8 ps (`ddm_top`), and at the top the clock-tree and
+  global-route margins too. No endpoint over a margin fails at sign-off, and
+  no margin has been changed yet, so this miss has had no attempt of its
+  own.
+- The top's database is not bit-repeatable from the clock-tree stage on:
+  the release build's detailed placement in that stage mirrored one cell
+  more than run 07's. Its routed DEF and every figure came out the same
+  (runs/08_release.rst, 8.6).
 - Mutant survivors and the checks that answer them are listed in
   runs/03_mutants.rst. Coverage exclusions, each with its reason, are in the
   sign-off configurations.
