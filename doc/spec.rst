@@ -930,9 +930,11 @@ setup from -19.7 to +0.1 ps at the flow's extraction; sign-off read
 8.3 Wire estimation
 -------------------
 
-Global-route timing and repair estimate every wire from its routed layers,
-with one resistance and one capacitance per micron for each layer and one
-resistance for each via. The values are generated from the OpenRCX rules of
+Placement and clock-tree timing estimate every wire from its length, and
+global-route timing and repair from its routed layers, with one resistance
+and one capacitance per micron for each layer and one resistance for each
+via. At global route the capacitance of each net is then set by the gcell
+estimate at the end of this section. The values are generated from the OpenRCX rules of
 the installed kit, so that the estimate and the sign-off extraction use the
 same field-solver data.
 
@@ -1050,6 +1052,76 @@ runs/04_partition_routed.rst and of run 05, 59.2% of the partition's nets
 and 51.1% of the top's nets longer than 20 um are within 10% of OpenRCX, against the 90% of the
 specification's target. The nets within the middle half of the extracted
 capacitance per micron are within 10% for 82% (partition) and 56% (top).
+
+The error splits by cause as follows, on the nets longer than 20 um of the
+partition's run G and the top's run 07 (both rebuilt from release 1.0 with
+byte-identical routed DEFs, runs/09_margins_wires.rst, 9.2). Each line
+gives the share of nets that the part alone keeps within 10%: the global
+route's length against the routed length, the same with each pin's stub to
+its gcell centre added, the per-layer capacitance of the global route's
+layers against that of the routed layers at equal length, and the per-layer
+capacitance on the routed wires against OpenRCX.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part alone
+     - ``ddm_rx``
+     - ``ddm_top``
+   * - the flow's estimate against OpenRCX
+     - 59.1%
+     - 49.5%
+   * - length of the global route
+     - 96.2%
+     - 94.8%
+   * - length with the pin stubs
+     - 84.0%
+     - 90.7%
+   * - layer assignment
+     - 100.0%
+     - 99.9%
+   * - per-layer capacitance on the routed wires (coupling)
+     - 50.1%
+     - 52.9%
+
+Length and layers are kept by the detailed router: it follows the global
+route's guides, so the layer of every net changes by less than 3% of its
+length. Vias are no separate cause either: a least-squares fit of OpenRCX
+on each net's routed length per layer keeps 67.0% of the partition's nets
+within 10%, and 67.3% with the routed via count added. The error is the
+coupling that a per-layer value leaves out.
+
+The global-route stage therefore estimates each net's capacitance from the
+gcells that its route crosses (``flow/scripts/gcell_parasitics.tcl``,
+``scripts/gcell_spef.py``). For every gcell and layer, the routing share is
+the tracks that the global routes of the other nets take there, counted
+from the stage's own guides and multiplied by U, plus the supply metal's
+share of the gcell; the cover of the layers above and below follows as in
+the per-layer values. The capacitance per micron of a minimum-width wire is
+then evaluated with the same OpenRCX tables and the same expectation over
+the nearest neighbour and the nearest covered layers, at that gcell's
+shares. A net's capacitance is K times the sum, over its route segments
+and the gcells that each crosses, of length times that value. The stage's
+per-layer estimate (written by ``estimate_parasitics -global_routing``)
+keeps its resistances and topology; each routed net's capacitances are
+scaled to the gcell total, and the result is read back as SPEF. Nets whose
+route stays in one gcell keep the per-layer value. The router's own stored
+usage is not used, because it counts blocked tracks as used: on the
+partition's M5 it is 35 times the wire that the guides hold.
+
+U = 3.0 and K = 0.797 were fitted on the partition's run G alone: U as the
+value that keeps the most nets within 10%, K as the median ratio of
+OpenRCX to the sum. The wires pack into bundles, so a net's neighbours lie
+closer than the mean gcell share suggests, and U > 1 stands for that. On
+the partition the estimate keeps 75.6% of nets within 10% (59.1% with the
+per-layer values). Judged on the top's run 07 routes, on which nothing
+was fitted, it keeps 62.4% (49.5%), with a median deviation of +2.2%. It
+gains on every layer and length class at the top; it is weakest on
+two-pin nets (56%) and on M5 (51%), and the largest deviations are nets
+that run alone over the memories or the partitions, where the gcell shares
+are averaged over tracks that the net does not neighbour. The fourth
+attempt therefore misses the 90% target too (runs/09_margins_wires.rst,
+9.3).
 
 9. Verification
 ===============

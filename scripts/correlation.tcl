@@ -50,7 +50,10 @@ if {$session eq "grt"} {
     error "[file tail $::env(ODB)] holds no global routes"
   }
   report_wire_length -summary -global_route
-  estimate_parasitics -global_routing -spef_file $out_dir/grt.spef
+  # The estimate that the global-route stage times and repairs with
+  source $project_dir/flow/scripts/gcell_parasitics.tcl
+  estimate_global_parasitics $out_dir/gcell
+  file copy -force $out_dir/gcell/gcell_layer.spef $out_dir/grt.spef
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
