@@ -93,7 +93,10 @@ top-synth: $(TOP)/results/1_synth.v
 # OpenROAD stages
 # ---------------------------------------------------------------------------
 
-COMMON      := flow/scripts/common.tcl $(TECH)/settings.tcl $(TECH)/rc.tcl
+# The global-route stage's capacitance estimate (specification 8.3)
+GCELL_ESTIMATE := flow/scripts/gcell_parasitics.tcl scripts/wire_dump.py scripts/gcell_spef.py \
+                  scripts/wire_estimate.py scripts/correlation.py flow/tech/make_tech.py
+COMMON      := flow/scripts/common.tcl flow/scripts/planned_latency.tcl $(TECH)/settings.tcl $(TECH)/rc.tcl
 RX_SDC      := flow/sdc/ddm_rx_func.sdc flow/sdc/ddm_rx_shift.sdc
 TOP_SDC     := flow/sdc/ddm_top_func.sdc flow/sdc/ddm_top_shift.sdc
 
@@ -145,12 +148,18 @@ $(BUILD)/$(1)/3_place.sig: $(BUILD)/$(1)/3_4_place_resized.odb $(COMMON) flow/sc
 $(BUILD)/$(1)/3_place.odb: $(BUILD)/$(1)/3_place.sig
 	$$(call openroad,$(1),detail_place.tcl,3_5_place_dp)
 
-$(BUILD)/$(1)/4_cts.sig: $(BUILD)/$(1)/3_place.odb $(COMMON) flow/scripts/cts.tcl $(CTS_EXTRA_$(1)) $(5) FORCE
+$(BUILD)/$(1)/4_1_cts.sig: $(BUILD)/$(1)/3_place.odb $(COMMON) flow/scripts/cts.tcl $(CTS_EXTRA_$(1)) $(5) FORCE
+	$$(signature)
+$(BUILD)/$(1)/4_1_cts.odb: $(BUILD)/$(1)/4_1_cts.sig
+	$$(call openroad,$(1),cts.tcl,4_1_cts)
+
+$(BUILD)/$(1)/4_cts.sig: $(BUILD)/$(1)/4_1_cts.odb $(COMMON) flow/scripts/mirror.tcl $(5) FORCE
 	$$(signature)
 $(BUILD)/$(1)/4_cts.odb: $(BUILD)/$(1)/4_cts.sig
-	$$(call openroad,$(1),cts.tcl,4_cts)
+	$$(call openroad,$(1),mirror.tcl,4_cts)
 
-$(BUILD)/$(1)/5_1_grt.sig: $(BUILD)/$(1)/4_cts.odb $(COMMON) flow/scripts/global_route.tcl flow/scripts/route_settings.tcl $(5) FORCE
+$(BUILD)/$(1)/5_1_grt.sig: $(BUILD)/$(1)/4_cts.odb $(COMMON) flow/scripts/global_route.tcl flow/scripts/route_settings.tcl \
+	  $(GCELL_ESTIMATE) $(5) FORCE
 	$$(signature)
 $(BUILD)/$(1)/5_1_grt.odb: $(BUILD)/$(1)/5_1_grt.sig
 	$$(call openroad,$(1),global_route.tcl,5_1_grt)
@@ -216,8 +225,10 @@ GDS_EXTRA_ddm_rx     :=
 GDS_EXTRA_ddm_top    := $(RX)/final.gds
 
 $(eval $(call stages,ddm_rx,floorplan_rx.tcl,pdn_rx.tcl,,$(RX_SDC)))
-# Every top stage reads the partition views, so each depends on them
-PARTITION_VIEWS := $(foreach corner,slow typical fast,$(RX)/abstract/ddm_rx_$(corner).lib) $(RX)/abstract/ddm_rx.lef
+# Every top stage reads the partition views, so each depends on them, and
+# on the partition latency that placement plans the partition pins with
+PARTITION_VIEWS := $(foreach corner,slow typical fast,$(RX)/abstract/ddm_rx_$(corner).lib) $(RX)/abstract/ddm_rx.lef \
+                   $(RX)/reports/clock_latency.txt
 
 $(eval $(call stages,ddm_top,floorplan_top.tcl,pdn_top.tcl,,$(TOP_SDC) $(PARTITION_VIEWS)))
 

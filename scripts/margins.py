@@ -43,6 +43,18 @@ UNJUDGED = {("hold", "place")}
 # global route to the endpoint check of correlation.py.
 PERCENTILE = 99
 
+# The percentile is taken over the endpoints that the stage leaves critical:
+# those whose stage slack is below the margin plus a window of a tenth of
+# the core clock period (909 ps), and never fewer than the 5% of endpoints
+# with the least stage slack. An endpoint further from the margin absorbs
+# its optimism in its own slack. Until release 1.0 the percentile was taken
+# over every endpoint, where the tail was made of endpoints with 200 to
+# 370 ps of stage slack: hold buffers on the input-port paths and the
+# clock-gate enables, whose gate is clocked ahead of the registers once the
+# tree is built (runs/09_margins_wires.rst). Both figures are reported.
+WINDOW = 91.0
+CRITICAL_SHARE = 0.05
+
 SESSION_TIMEOUT = 3600
 
 
@@ -119,6 +131,14 @@ def compare(stage_slacks, extracted_slacks):
     return optimism, stage_only, extracted_only
 
 
+def critical(optimism, slacks, margin):
+    """Endpoints that the stage leaves critical, by the rule above."""
+    ranked = sorted(optimism, key=lambda name: (slacks[name], name))
+    near = [name for name in ranked if slacks[name] < margin + WINDOW]
+    least = ranked[:max(1, int(math.ceil(CRITICAL_SHARE * len(ranked))))]
+    return near if len(near) > len(least) else least
+
+
 def record(level, inputs, margins, out_dir):
     lines = []
     lines.append("%s stage margins against OpenRCX extraction" % level)
@@ -129,8 +149,11 @@ def record(level, inputs, margins, out_dir):
     lines.append("")
     lines.append("Optimism is the stage's endpoint slack minus the extracted slack, in ps, over")
     lines.append("the endpoints timed in both. A margin passes when it is at least the %dth" % PERCENTILE)
-    lines.append("percentile of its stage's optimism. Over counts the endpoints whose optimism")
-    lines.append("exceeds the margin, and failing those of them with negative extracted slack.")
+    lines.append("percentile of the optimism of the critical endpoints: those with stage slack")
+    lines.append("below the margin plus %.0f ps, or the %.0f%% with the least stage slack if" % (WINDOW, 100 * CRITICAL_SHARE))
+    lines.append("these are more. 'all p%d' is the percentile over every endpoint, as judged" % PERCENTILE)
+    lines.append("until release 1.0. Over counts the endpoints whose optimism exceeds the")
+    lines.append("margin, and failing those of them with negative extracted slack.")
 
     passed = True
     tails = []
@@ -138,24 +161,27 @@ def record(level, inputs, margins, out_dir):
         extracted = slacks_of(os.path.join(out_dir, "extracted_%s.txt" % check))
         lines.append("")
         lines.append("%s, %s corner, func" % (check.capitalize(), corner))
-        lines.append("  %-13s %9s %6s %6s %7s %7s %7s %7s %7s %6s %7s %7s" %
-                     ("stage", "endpoints", "stage", "extr.", "median", "p90", "p%d" % PERCENTILE,
-                      "worst", "margin", "over", "failing", "verdict"))
-        lines.append("  %-13s %9s %6s %6s" % ("", "", "only", "only"))
+        lines.append("  %-13s %9s %6s %6s %7s %7s %7s %7s %8s %7s %7s %6s %7s %7s" %
+                     ("stage", "endpoints", "stage", "extr.", "median", "all", "worst", "critical",
+                      "p%d" % PERCENTILE, "worst", "margin", "over", "failing", "verdict"))
+        lines.append("  %-13s %9s %6s %6s %7s %7s %7s %8s %7s %7s" %
+                     ("", "", "only", "only", "", "p%d" % PERCENTILE, "", "", "crit.", "crit."))
         for stage, _, title in STAGES:
             slacks = slacks_of(os.path.join(out_dir, "%s_%s.txt" % (stage, check)))
             optimism, stage_only, extracted_only = compare(slacks, extracted)
             if not optimism:
                 raise ValueError("%s %s: no endpoint timed both at the stage and extracted" % (title, check))
             values = sorted(optimism.values())
-            top = percentile(values, PERCENTILE)
-            row = "  %-13s %9d %6d %6d %7.1f %7.1f %7.1f %7.1f" % (
+            row = "  %-13s %9d %6d %6d %7.1f %7.1f %7.1f" % (
                 title, len(values), len(stage_only), len(extracted_only),
-                percentile(values, 50), percentile(values, 90), top, values[-1])
+                percentile(values, 50), percentile(values, PERCENTILE), values[-1])
             if (check, stage) in UNJUDGED:
-                lines.append(row + " %7s %6s %7s %7s" % ("--", "--", "--", "--"))
+                lines.append(row + " %8s %7s %7s %7s %6s %7s %7s" % ("--", "--", "--", "--", "--", "--", "--"))
             else:
                 margin = margins[check, stage]
+                chosen = sorted(optimism[name] for name in critical(optimism, slacks, margin))
+                top = percentile(chosen, PERCENTILE)
+                row += " %8d %7.1f %7.1f" % (len(chosen), top, chosen[-1])
                 over = [name for name in optimism if optimism[name] > margin]
                 failing = sorted((name for name in over if extracted[name] < 0), key=lambda name: extracted[name])
                 verdict = "PASS" if top <= margin else "FAIL"

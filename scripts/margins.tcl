@@ -39,13 +39,22 @@ read_db $::env(ODB)
 
 # The placed database is timed with ideal clocks, as the placement repair
 # saw it. Every session keeps scan_en at 0 as the SDC sets it, so that a
-# stage and the extracted database are timed in the same mode.
-if {$stage ne "place"} {
+# stage and the extracted database are timed in the same mode. The stages
+# estimated, extracted_ideal and estimated_ideal time the routed database
+# on the placement estimate, on its extraction with ideal clocks and on the
+# placement estimate with ideal clocks, so that margin_parts.py can split a
+# stage's optimism by cause.
+set ideal [expr {$stage in {place extracted_ideal estimated_ideal}}]
+if {!$ideal} {
   set ::clock_tree_built 1
 }
 read_sdc $project_dir/flow/sdc/${level}_func.sdc
-if {$stage ne "place"} {
+if {!$ideal} {
   set_propagated_clock [all_clocks]
+} else {
+  # Ideal clocks with the latencies that the placement stages plan
+  source $project_dir/flow/scripts/planned_latency.tcl
+  set_planned_latency $level [file join $::env(PARTITION_DIR) .. reports clock_latency.txt]
 }
 
 # ---------------------------------------------------------------------------
@@ -56,6 +65,8 @@ source $tech_dir/rc.tcl
 
 switch $stage {
   place -
+  estimated -
+  estimated_ideal -
   cts {
     set_routing_layers \
       -signal [join $signal_layers($level) -] \
@@ -67,12 +78,18 @@ switch $stage {
     if {![grt::have_routes]} {
       error "[file tail $::env(ODB)] holds no global routes"
     }
-    estimate_parasitics -global_routing
+    source $project_dir/flow/scripts/gcell_parasitics.tcl
+    estimate_global_parasitics $out_dir/gcell
   }
   extracted {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $out_dir/rcx.spef
+    foreach corner {slow fast} {
+      read_spef -corner $corner $out_dir/rcx.spef
+    }
+  }
+  extracted_ideal {
     foreach corner {slow fast} {
       read_spef -corner $corner $out_dir/rcx.spef
     }

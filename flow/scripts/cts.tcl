@@ -140,9 +140,12 @@ estimate_parasitics -placement
 repair_timing -hold  -hold_margin  $hold_margin(cts) -allow_setup_violations
 detailed_placement
 clear_pin_channels
-optimize_mirroring
 check_placement -verbose
 
+# Mirroring runs in a session of its own (mirror.tcl): run in this one,
+# after the hold buffers are made, it mirrored 15,655 or 15,656 cells of
+# the top on byte-identical databases, and 15,656 in every run from the
+# stored database
 estimate_parasitics -placement
-report_stage_timing 4_cts
-save_stage 4_cts
+report_stage_timing 4_1_cts
+save_stage 4_1_cts
