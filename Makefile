@@ -96,7 +96,7 @@ top-synth: $(TOP)/results/1_synth.v
 # The global-route stage's capacitance estimate (specification 8.3)
 GCELL_ESTIMATE := flow/scripts/gcell_parasitics.tcl scripts/wire_dump.py scripts/gcell_spef.py \
                   scripts/wire_estimate.py scripts/correlation.py flow/tech/make_tech.py
-COMMON      := flow/scripts/common.tcl flow/scripts/planned_latency.tcl $(TECH)/settings.tcl $(TECH)/rc.tcl
+COMMON      := flow/scripts/common.tcl $(TECH)/settings.tcl $(TECH)/rc.tcl
 RX_SDC      := flow/sdc/ddm_rx_func.sdc flow/sdc/ddm_rx_shift.sdc
 TOP_SDC     := flow/sdc/ddm_top_func.sdc flow/sdc/ddm_top_shift.sdc
 
@@ -225,10 +225,8 @@ GDS_EXTRA_ddm_rx     :=
 GDS_EXTRA_ddm_top    := $(RX)/final.gds
 
 $(eval $(call stages,ddm_rx,floorplan_rx.tcl,pdn_rx.tcl,,$(RX_SDC)))
-# Every top stage reads the partition views, so each depends on them, and
-# on the partition latency that placement plans the partition pins with
-PARTITION_VIEWS := $(foreach corner,slow typical fast,$(RX)/abstract/ddm_rx_$(corner).lib) $(RX)/abstract/ddm_rx.lef \
-                   $(RX)/reports/clock_latency.txt
+# Every top stage reads the partition views, so each depends on them
+PARTITION_VIEWS := $(foreach corner,slow typical fast,$(RX)/abstract/ddm_rx_$(corner).lib) $(RX)/abstract/ddm_rx.lef
 
 $(eval $(call stages,ddm_top,floorplan_top.tcl,pdn_top.tcl,,$(TOP_SDC) $(PARTITION_VIEWS)))
 

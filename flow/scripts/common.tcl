@@ -22,8 +22,6 @@ set partition_dir  [file normalize [file join $build_dir .. ddm_rx abstract]]
 set partition_lef  $partition_dir/ddm_rx.lef
 set partition_lib  $partition_dir/ddm_rx_slow.lib
 
-source [file join [file dirname [info script]] planned_latency.tcl]
-
 # ---------------------------------------------------------------------------
 # Loading
 # ---------------------------------------------------------------------------
@@ -77,13 +75,6 @@ proc load_stage {odb {mode func} {corners slow}} {
     release_clock_gates
   }
   source $tech_dir/rc.tcl
-}
-
-# Placement stages time the partition pins with the latency that the top's
-# clock structure will give them
-proc plan_clock_latency {} {
-  global level partition_dir
-  set_planned_latency $level [file join $partition_dir .. reports clock_latency.txt]
 }
 
 # OpenSTA passes no rising edge through an ASAP7 clock gate whose test

@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $build_dir/3_4_place_resized.odb
-plan_clock_latency
 
 set block [ord::get_db_block]
 

@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $build_dir/2_floorplan.odb
-plan_clock_latency
 
 set port_buffer BUFx4_ASAP7_75t_L
 

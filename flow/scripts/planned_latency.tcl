@@ -3,6 +3,9 @@
 # Clock latencies of the designed top structure, for timing before the tree
 # ---------------------------------------------------------------------------
 
+# Used by scripts/margin_parts.py --planned-latency, and by the placement
+# stages of trial T1 (runs/09_margins_wires.rst, commit 12d988f).
+#
 # Before the tree is built the clocks are ideal. The top's clock structure
 # (specification 7.3) clocks each partition's pin earlier than the top's
 # registers by the partition's own mean latency, so that the registers of

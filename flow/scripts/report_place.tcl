@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 set mode $::env(MODE)
 load_stage $build_dir/3_place.odb $mode
-plan_clock_latency
 
 set_routing_layers \
   -signal [join $signal_layers($level) -] \

@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $build_dir/3_3_place_gp.odb
-plan_clock_latency
 
 set_routing_layers \
   -signal [join $signal_layers($level) -] \
