@@ -93,8 +93,6 @@ def main():
     parser.add_argument("--stage", action="append", choices=sorted(STAGE_PARTS), help="stage to split (default all)")
     parser.add_argument("--reuse", action="store_true", help="split the slack files of an earlier run again")
     parser.add_argument("--tail", type=int, default=margins.PERCENTILE, help="percentile that starts the tail")
-    parser.add_argument("--planned-latency", action="store_true",
-                        help="time the ideal-clock sessions with the partition pins at the planned latency")
     args = parser.parse_args()
 
     level_dir = os.path.join(os.path.abspath(args.build), args.level)
@@ -103,8 +101,7 @@ def main():
     stages = args.stage or sorted(STAGE_PARTS)
     tech = os.path.join(os.path.abspath(args.build), "tech")
     common = dict(LEVEL=args.level, TECH_DIR=tech, OUT_DIR=out_dir, RCX_RULES=margins.RCX_RULES,
-                  PARTITION_DIR=os.path.join(os.path.abspath(args.build), "ddm_rx", "abstract"),
-                  PLANNED_LATENCY="1" if args.planned_latency else "0")
+                  PARTITION_DIR=os.path.join(os.path.abspath(args.build), "ddm_rx", "abstract"))
     try:
         if not args.reuse:
             final = os.path.join(level_dir, margins.FINAL_ODB)

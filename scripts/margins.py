@@ -114,7 +114,7 @@ def run_session(name, environment, out_dir, timeout):
 
 def run_sessions(level, databases, args, out_dir):
     common = dict(LEVEL=level, TECH_DIR=args.tech, OUT_DIR=out_dir, RCX_RULES=args.rules,
-                  PARTITION_DIR=args.partition_views, PLANNED_LATENCY="0")
+                  PARTITION_DIR=args.partition_views)
     for stage in [stage for stage, _, _ in STAGES] + ["extracted"]:
         run_session(stage, dict(common, STAGE=stage, ODB=databases[stage]), out_dir, args.timeout)
 

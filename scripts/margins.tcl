@@ -51,12 +51,6 @@ if {!$ideal} {
 read_sdc $project_dir/flow/sdc/${level}_func.sdc
 if {!$ideal} {
   set_propagated_clock [all_clocks]
-} elseif {[info exists ::env(PLANNED_LATENCY)] && $::env(PLANNED_LATENCY)} {
-  # For margin_parts.py --planned-latency only: ideal clocks with the
-  # partition pins at the latency that the top's clock structure gives
-  # them, as placement timed them in trial T1 (runs/09_margins_wires.rst)
-  source $project_dir/flow/scripts/planned_latency.tcl
-  set_planned_latency $level [file join $::env(PARTITION_DIR) .. reports clock_latency.txt]
 }
 
 # ---------------------------------------------------------------------------

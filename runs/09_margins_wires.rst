@@ -1,0 +1,189 @@
+=========================================================
+09 Wire estimate by cause, gcell estimate, stage margins
+=========================================================
+
+Release 1.0 (commit 05b4c01) left two of the project's own figures open:
+the capacitance correlation and the stage margins. This record covers the
+error of the global-route estimate by cause, a fourth estimate of another
+kind and the flow change that carries it, the parts of each stage's
+optimism, the changed margins check, the tree stage's repeatability, and
+the trial builds made with these changes. Release 1.1 is not declared in
+this record (9.8).
+
+9.1 Release 1.0 rebuilt
+=======================
+
+The build folder had been lost, so the sign-off build was made again with
+``make top-final`` from commit 378e327 (whose flow is that of 05b4c01), at
+8 threads on cores 0 to 7, from 03:25 to 05:55. The partition's routed DEF
+is byte-identical to that of run G (SHA-1 ce776dc) and its flow
+correlation gives the same 59.1%. @TOPDEF@
+
+Every figure of 9.2 to 9.5 comes from this build unless it says otherwise.
+
+9.2 Capacitance error by cause
+==============================
+
+``scripts/wire_dump.py`` writes each database's global routes (guides),
+routed wires by layer, vias, pins, supply metal and gcell grid as text;
+``scripts/wire_estimate.py`` reads those of ``5_1_grt.odb`` and of the
+routed database with the SPEF files of ``scripts/correlation.py`` (the
+flow's estimate and OpenRCX) and splits the error of every net longer than
+20 um. The top was taken on ``5_2_route.odb`` (before the ECO stage, whose
+reroute changes few nets), the partition on ``final.odb``:
+
+.. code-block:: text
+
+   ddm_rx: 1378 nets longer than 20 um compared, 1 without every figure
+     part (alone)                                         within   median  p10-p90
+     flow estimate against OpenRCX                         59.1%    -2.9%   -16/+16%
+     length: global route against routed                  96.2%    -2.4%    -7/ +1%
+     length with pin stubs against routed                  84.0%    +3.3%    -0/+13%
+     layers: per-layer C of the global layers ...         100.0%    +0.0%    -0/ +0%
+     coupling: per-layer C on the routed wires ...         50.1%    -7.6%   -18/ +9%
+     the flow against the per-layer C of its own guides    67.0%    +6.4%    +1/+19%
+
+   ddm_top: 4478 nets longer than 20 um compared, 0 without every figure
+     flow estimate against OpenRCX                         49.5%    +3.5%   -12/+41%
+     length: global route against routed                  94.8%    -0.4%    -6/ +1%
+     length with pin stubs against routed                  90.7%    +1.1%    -0/ +9%
+     layers: per-layer C of the global layers ...          99.9%    -0.1%    -3/ +0%
+     coupling: per-layer C on the routed wires ...         52.9%    +0.5%   -13/+36%
+     the flow against the per-layer C of its own guides    87.3%    +1.1%    +0/+14%
+
+The detailed router keeps the global route's length and layers. The flow's
+own estimate adds the pins' stubs to the guides (last line). Vias are no
+separate cause: a least-squares fit of OpenRCX on the routed length per
+layer keeps 67.0% of the partition's nets within 10%, 67.3% with the via
+count added. What is left is the coupling that one value per layer cannot
+follow: with the routed wires themselves, the per-layer values keep only
+half of the nets within 10%.
+
+9.3 The gcell estimate
+======================
+
+The estimate and its fit are given in specification 8.3. The router's
+stored gcell usage was tried first and dropped: it counts blocked tracks
+as used (the partition's M5 holds 3,687 um of guides against 130,153 um of
+usage times gcell width), and the estimate from it read 25% high with 8.1%
+of nets within 10%. With the usage counted from the guides, a single scale
+gave 71.4% at the partition; U = 3.0 gave the most (75.5% with K at the
+median ratio, 0.797). Smoothing the usage over 3 x 3 gcells, adding cover
+under M2 for the cells' M1, or adding the pin stubs moved the share by
+less than 1.5 points.
+
+``scripts/gcell_spef.py`` with U = 3.0 and K = 0.797, on the stored routes
+(``5_1_grt.odb``) against OpenRCX:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Nets over 20 um
+     - Per-layer (flow of release 1.0)
+     - Gcell estimate
+     - Median deviation
+   * - ``ddm_rx`` (fitted here)
+     - 1,379
+     - 59.1%
+     - 75.6%
+     - --
+   * - ``ddm_top`` (judged)
+     - 4,478
+     - 49.5%
+     - 62.4%
+     - +2.2%
+
+At the top it gains on every layer (M7: 69.1% against 11.8%; M5, the
+weakest, 51.0% against 36.6%), every length class and every fanout; it is
+weakest on two-pin nets (56.3%). The largest remaining deviations are
+nets that run alone over memories or partitions, where a gcell's share
+is averaged over tracks that the net does not neighbour; nets with nine
+or more pins reach 81.4%. A gcell's share is an expectation over its
+tracks, so a net's actual neighbours scatter around it. The fourth attempt
+misses the 90% target as the three before it did, by a smaller margin.
+
+9.4 Stage optimism by cause
+===========================
+
+``scripts/margin_parts.py`` times the routed database again under a
+stage's own assumptions (``scripts/margins.tcl``): with ideal clocks on its
+extraction, and with ideal or built clocks on the placement estimate. The
+optimism (stage slack minus extracted slack) then splits into a clock part
+(the built tree against ideal clocks), a wire part (the placement estimate
+against OpenRCX on the same netlist) and a netlist part (everything that
+later stages changed). Setup at the slow corner, in ps:
+
+.. code-block:: text
+
+   ddm_rx placement: 4326 endpoints; optimism p50 13.9, p90 62.2, p99 141.3 ps
+     part                        p50      p90      p99 tail mean
+     clock (tree vs ideal)      12.0     34.7     45.7     39.2
+     wires (estimate)           -0.8      2.6     17.7      0.8
+     netlist (later stages)      0.5     37.9    115.4    113.6
+     tail (44 endpoints at or over p99): stage slack min 202.5, median 371.0 ps
+   ddm_rx clock tree: optimism p50 -0.2, p90 8.4, p99 27.2 ps
+     wires (estimate)           -0.6      6.5     23.8     16.7
+     netlist (later stages)      0.2      2.7     23.9     15.0
+
+The partition's placement tail is made of two kinds of endpoint, none
+with less than 202 ps of slack at placement (no endpoint of the partition
+has less than 100 ps there):
+
+* 36 input-port registers (``u_stage/smp_data_q``, ``u_ctrl/sel_*``):
+  the hold repair after the tree puts six BUFx2 between the port and the
+  register (141 ps), because the port's minimum input delay is 0 from the
+  mean arrival; setup keeps 210 ps.
+* the clock gates' enables (``u_gate/u_icg/ENA``): the gate heads its own
+  subtree, so once the tree is built it is clocked about 150 ps ahead of
+  the registers that launch its enable (79 ps against a mean of 232 ps).
+
+@TOPPARTS@
+
+9.5 The margins check
+=====================
+
+Until release 1.0, ``scripts/margins.py`` took the 99th percentile of the
+optimism over every endpoint. A setup margin is the target of its stage's
+repair, so it has to cover the optimism of the endpoints that the stage
+leaves near it; an endpoint with 370 ps of slack at placement absorbs 140
+ps of hold buffers in its own slack (the partition's input-port registers
+keep 210 ps extracted). The check now takes the percentile over the critical
+endpoints: those whose stage slack is below the margin plus 91 ps (a
+tenth of the period), and never fewer than the 5% with the least stage
+slack. The all-endpoint figure stays in the report as ``all p99``. The
+changed check was seen to fail on a copy of the partition's slack files
+in which the 30 endpoints with the least placement slack read 60 ps worse
+extracted: placement 70.6 ps, clock tree 62.0 ps and global route 56.4 ps
+against margins of 45, 30 and 20 ps, all FAIL.
+
+@MARGINTABLE@
+
+9.6 Repeatability of the tree stage
+===================================
+
+The top's tree stage had mirrored 15,656 cells in the release build
+against 15,655 in run 07. Two runs of ``cts.tcl`` from the same
+``3_place.odb`` at 8 threads gave logs that differ only in that line, and
+databases that differ only in the orientation of one hold buffer
+(``hold9386``: MX in one, R180 in the other). Two more runs with address
+randomization off (``setarch -R``) also differed (15,655 and 15,656), so
+the order of allocations is not the cause. Two runs that wrote the
+database just before ``optimize_mirroring`` gave byte-identical databases
+there, and ``optimize_mirroring`` alone on that stored database mirrored
+15,656 cells in each of 14 sessions (7 at 8 threads, 7 at 1). So the
+command gives a different result in the session that created the hold
+buffers than in one that reads them from the database; its own source was
+not read. The tree stage now ends before mirroring (``4_1_cts.odb``) and
+``flow/scripts/mirror.tcl`` mirrors in a session of its own; two runs of it
+gave byte-identical ``4_cts.odb`` files.
+
+9.7 Trial builds
+================
+
+@TRIALS@
+
+9.8 What is open
+================
+
+@OPEN@
