@@ -892,29 +892,73 @@ is registered at both ends and crosses at most one spine width.
 
 Setup is repaired with a margin that covers the estimation error of each
 stage, and hold with a margin that covers the difference between the flat
-hierarchy and the partition alone.
+hierarchy and the partition alone. The margins are given for each level.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Setup margin
-     - Hold margin
+     - Setup ``ddm_rx``
+     - Setup ``ddm_top``
+     - Hold (both)
    * - placement
      - 45 ps
+     - 80 ps
      - --
    * - clock tree
      - 30 ps
+     - 60 ps
      - 15 ps
    * - global route
      - 20 ps
+     - 50 ps
      - 10 ps
    * - detailed route
+     - 0 ps
      - 0 ps
      - 6 ps
    * - post-route ECO
      - 0 ps
+     - 0 ps
      - 12 ps
+
+A stage's optimism at an endpoint is its slack at the stage minus its
+extracted slack at sign-off's corner. ``scripts/margins.py`` holds each
+margin against the 99th percentile of the optimism of the endpoints that
+the stage leaves critical: those whose stage slack is below the margin
+plus 91 ps (a tenth of the period), and at least the 5% with the least
+stage slack. An endpoint further from the margin keeps its optimism in its
+own slack. Over every endpoint the tail is made of endpoints that no
+setup margin protects: at the partition, input-port registers that the
+hold repair gives six buffers (141 ps) and clock-gate enables whose gate
+is clocked 150 ps ahead of the registers once the tree is built, all with
+202 to 372 ps of slack at placement; at the top, the cube port's input
+registers (105 of its 107 placement endpoints at or over the 99th
+percentile), whose capture clock comes 70 to 90 ps ahead of the port's
+reference register once the tree is built and which gain about 150 ps of
+hold buffers after placement; they end at 0.1 to 5 ps at sign-off, so
+their optimism is real, but a placement repair cannot act on a path that
+is a port, its buffers and a register.
+
+``scripts/margin_parts.py`` splits the optimism into the built tree
+against ideal clocks, the stage's wire estimate against OpenRCX, and the
+netlist changes of later stages, by timing the routed database under each
+of the stage's assumptions. On release 1.0's build (runs/09_margins_wires.rst,
+9.4 and 9.5), the partition's critical endpoints need 41.7, 6.9 and 7.2 ps
+at placement, clock tree and global route, within its margins, and the
+top's need 78.6, 59.9 and 47.9 ps (the last with the gcell estimate of
+8.3). The top's margins above are those figures rounded up. At its clock
+tree the wire part dominates (99th percentile 96.2 ps over every
+endpoint): the placement estimate cannot see the detours and layers of
+the long spine and channel nets. Hold needs 13.3 and 7.0 ps at the top,
+within 15 and 10 ps.
+
+The partition's timing views give its internal clock latency as clock
+tree path arcs, which apply only to a propagated clock, so with ideal
+clocks the partition's registers are clocked at its pin's time, together
+with the top's registers, as the designed tree clocks them (7.3).
+Placement therefore needs no planned latency at the partition pins;
+timing them at minus the partition latency counted it twice (trial T1).
 
 The post-route ECO repairs on the extracted database and routes every
 signal wire again on its guides, which moves slack by some picoseconds

@@ -17,7 +17,10 @@ The build folder had been lost, so the sign-off build was made again with
 ``make top-final`` from commit 378e327 (whose flow is that of 05b4c01), at
 8 threads on cores 0 to 7, from 03:25 to 05:55. The partition's routed DEF
 is byte-identical to that of run G (SHA-1 ce776dc) and its flow
-correlation gives the same 59.1%. @TOPDEF@
+correlation gives the same 59.1%. The top's routed DEF is byte-identical to
+that of run 07 (cea6228), and its flow correlation gives 62.5% of nets
+within 10% once measured with the gcell estimate (9.3); its tree stage
+mirrored 15,655 cells, as run 07 did.
 
 Every figure of 9.2 to 9.5 comes from this build unless it says otherwise.
 
@@ -138,7 +141,43 @@ has less than 100 ps there):
   subtree, so once the tree is built it is clocked about 150 ps ahead of
   the registers that launch its enable (79 ps against a mean of 232 ps).
 
-@TOPPARTS@
+The top, on the same build:
+
+.. code-block:: text
+
+   ddm_top placement: 10648 endpoints; optimism p50 27.9, p90 91.8, p99 212.8 ps
+     part                        p50      p90      p99 tail mean
+     clock (tree vs ideal)      15.8     65.3     78.1     83.3
+     wires (estimate)            0.6     32.5     81.9      1.2
+     netlist (later stages)      0.3     22.8    138.8    140.2
+     tail (107 endpoints at or over p99): stage slack min 220.4, median 234.2 ps; extracted min 0.1 ps
+   ddm_top clock tree: optimism p50 2.2, p90 33.9, p99 67.2 ps
+     wires (estimate)            2.2     40.1     96.2     76.8
+     netlist (later stages)      0.3      2.9     23.2     -1.0
+     tail (107 endpoints at or over p99): stage slack min 126.1, median 307.4 ps; extracted min 42.5 ps
+   ddm_top clock tree, hold: optimism p50 -0.0, p90 3.5, p99 16.7 ps
+     wires (estimate)            0.1      3.9     16.9     25.4
+     netlist (later stages)     -0.1      0.6      6.9      0.8
+
+105 of the top's 107 placement tail endpoints are the cube port's input
+registers (``u_cube_port/pin_data``): 70 to 90 ps of clock part (their
+capture clock comes ahead of the port's reference register once the tree
+is built) and 140 to 160 ps of netlist part (hold buffers, eleven BUFx2
+on the path of 9.7). They end at 0.1 to 5 ps at sign-off. The other two
+are the reset synchronizers' first stages (698 ps of stage slack). The
+clock tree's tail is wire estimation on long nets: 50 ``u_phase_acc/result``
+and 36 ``u_cube_port/skid_data`` endpoints, all with 126 ps or more at the
+stage.
+
+Timing the partition pins at minus the partition latency before the tree
+(9.7, trial T1) was measured the same way: on this placement it took the
+99th percentile from 212.8 to 277.5 ps, with a clock part of 244 ps on
+paths from the partitions to the framer. The partition views carry their
+internal latency as ``max_clock_tree_path`` and ``min_clock_tree_path``
+arcs (220.7 ps rise at the slow corner), which OpenSTA adds only to a
+propagated clock; with ideal clocks the partition's registers are already
+clocked at the pin's time, as the designed tree clocks them, so the
+planned latency counted the latency twice.
 
 9.5 The margins check
 =====================
@@ -157,7 +196,48 @@ in which the 30 endpoints with the least placement slack read 60 ps worse
 extracted: placement 70.6 ps, clock tree 62.0 ps and global route 56.4 ps
 against margins of 45, 30 and 20 ps, all FAIL.
 
-@MARGINTABLE@
+The changed check on release 1.0's build, with the margins of release
+1.0. The partition's global-route session was timed with the per-layer
+estimate of release 1.0, the top's with the gcell estimate of 9.3 (the
+flow change of 9.3 was made between the two runs):
+
+.. code-block:: text
+
+   ddm_rx
+   Setup, slow corner, func
+     stage         endpoints  stage  extr.  median     all   worst critical      p99   worst  margin   over failing verdict
+                               only   only             p99                    crit.   crit.
+     placement          4326      0      0    13.9   141.3   197.5      217    41.7    55.1      45    680       0    PASS
+     clock tree         4326      0      0    -0.2    27.2    36.4      217     6.9    10.8      30     34       0    PASS
+     global route       4326      0      0    -1.6    16.6    38.4      217     7.2    17.8      20     14       0    PASS
+
+   Hold, fast corner, func
+     stage         endpoints  stage  extr.  median     all   worst critical      p99   worst  margin   over failing verdict
+                               only   only             p99                    crit.   crit.
+     placement          4326      0      0     2.7    28.3    42.5       --      --      --      --     --      --      --
+     clock tree         4326      0      0     0.3    10.2    28.4     3819    10.1    28.4      15      6       0    PASS
+     global route       4326      0      0     0.5     6.6    10.6     3809     6.6     9.7      10      3       0    PASS
+
+   ddm_top
+   Setup, slow corner, func
+     stage         endpoints  stage  extr.  median     all   worst critical      p99   worst  margin   over failing verdict
+                               only   only             p99                    crit.   crit.
+     placement         10648      0      0    27.9   212.8   472.7      533    78.6    89.3      45   3146       0    FAIL
+     clock tree        10648      0      0     2.2    67.2    99.3      797    59.9    61.6      30   1303       0    FAIL
+     global route      10648      0      0     0.6    34.2    62.7      863    47.9    48.7      20    529       0    FAIL
+
+   Hold, fast corner, func
+     stage         endpoints  stage  extr.  median     all   worst critical      p99   worst  margin   over failing verdict
+                               only   only             p99                    crit.   crit.
+     placement         10644      0      0     0.7   128.7   164.4       --      --      --      --     --      --      --
+     clock tree        10644      0      0    -0.0    16.7    85.4    10048    13.3    54.5      15    135       0    PASS
+     global route      10644      0      0    -0.2     7.9    63.8    10018     7.0    27.5      10     41       0    PASS
+
+The partition passes. The top's critical endpoints need 78.6, 59.9 and
+47.9 ps of setup margin at placement, clock tree and global route; the
+top's margins are set to 80, 60 and 50 ps (``flow/tech/make_tech.py``,
+which now gives margins for each level; specification 8.2). No margin
+was lowered. Hold passes at both levels with the margins of release 1.0.
 
 9.6 Repeatability of the tree stage
 ===================================

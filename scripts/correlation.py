@@ -24,11 +24,11 @@ CAP_SHARE     = 0.90
 RCX_RULES     = "/opt/orfs/flow/platforms/asap7/rcx_patterns.rules"
 
 
-def setup_margin(stage):
+def setup_margin(level, stage):
     path = os.path.join(PROJECT, "build", "tech", "settings.tcl")
-    match = re.search(r"^set\s+setup_margin\(%s\)\s+(\S+)" % stage, open(path).read(), re.M)
+    match = re.search(r"^set\s+setup_margin\(%s,%s\)\s+(\S+)" % (level, stage), open(path).read(), re.M)
     if match is None:
-        raise ValueError("no setup_margin(%s) in %s" % (stage, path))
+        raise ValueError("no setup_margin(%s,%s) in %s" % (level, stage, path))
     return float(match.group(1))
 
 
@@ -257,7 +257,7 @@ def main():
           (args.level, grt_odb, "routed again" if args.reroute else "stored routes", final_odb))
 
     try:
-        margin = args.margin if args.margin is not None else setup_margin("global_route")
+        margin = args.margin if args.margin is not None else setup_margin(args.level, "global_route")
         if not args.reuse:
             views = [args.partition_lib] if args.level == "ddm_top" else []
             for path in [grt_odb, final_odb, args.route_settings, args.rules, args.rc] + views:

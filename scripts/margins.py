@@ -65,14 +65,14 @@ def slacks_of(path):
         raise ValueError("%s: %s" % (path, error))
 
 
-def read_margins(path):
+def read_margins(path, level):
     text = open(path).read()
     margins = {}
     for check, _ in CHECKS:
         for stage, _, _ in STAGES:
-            match = re.search(r"^set\s+%s_margin\(%s\)\s+(\S+)" % (check, stage), text, re.M)
+            match = re.search(r"^set\s+%s_margin\(%s,%s\)\s+(\S+)" % (check, level, stage), text, re.M)
             if match is None:
-                raise ValueError("no %s_margin(%s) in %s" % (check, stage, path))
+                raise ValueError("no %s_margin(%s,%s) in %s" % (check, level, stage, path))
             margins[check, stage] = float(match.group(1))
     return margins
 
@@ -230,7 +230,7 @@ def check_level(level, args):
     print("%s margins: %s" % (level, level_dir), flush=True)
 
     try:
-        margins = read_margins(os.path.join(args.tech, "settings.tcl"))
+        margins = read_margins(os.path.join(args.tech, "settings.tcl"), level)
         for path in [path for _, path in inputs] + [os.path.join(args.tech, "rc.tcl")]:
             if not os.path.exists(path):
                 raise FileNotFoundError("%s does not exist" % path)

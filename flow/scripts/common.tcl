@@ -14,6 +14,13 @@ source $tech_dir/settings.tcl
 source $messages_tcl
 set_thread_count $::env(THREADS)
 
+# The stage margins of this level, as setup_margin(STAGE) and hold_margin(STAGE)
+foreach key [array names setup_margin $level,*] {
+  set stage [lindex [split $key ,] 1]
+  set setup_margin($stage) $setup_margin($key)
+  set hold_margin($stage)  $hold_margin($key)
+}
+
 # ---------------------------------------------------------------------------
 # Partition views used at the top
 # ---------------------------------------------------------------------------

@@ -41,13 +41,26 @@ SUPPLY_COVER = {
     "ddm_top": {"M1": 0.07, "M2": 0.07, "M5": 0.04, "M6": 0.11, "M7": 0.11, "M8": 0.16, "M9": 0.16},
 }
 
-# Stage margins in ps, setup then hold
+# Stage margins in ps, setup then hold, for each level. The top's setup
+# margins of placement, clock tree and global route are the 99th
+# percentiles of their stages' optimism over the critical endpoints of
+# release 1.0's top (scripts/margins.py: 78.6, 59.9 and 47.9 ps,
+# specification 8.2), rounded up.
 MARGINS = {
-    "place":         (45, None),
-    "cts":           (30, 15),
-    "global_route":  (20, 10),
-    "detail_route":  (0, 6),
-    "eco":           (0, 12),
+    "ddm_rx": {
+        "place":         (45, None),
+        "cts":           (30, 15),
+        "global_route":  (20, 10),
+        "detail_route":  (0, 6),
+        "eco":           (0, 12),
+    },
+    "ddm_top": {
+        "place":         (80, None),
+        "cts":           (60, 15),
+        "global_route":  (50, 10),
+        "detail_route":  (0, 6),
+        "eco":           (0, 12),
+    },
 }
 
 CTS_BUFFERS    = ["BUFx4", "BUFx8", "BUFx12", "BUFx16f"]
@@ -366,10 +379,11 @@ def main():
         text += "set clock_layers(%-9s %s\n" % (level + ")", tcl_list(CLOCK_LAYERS[level]))
         text += "set pin_layers(%-11s %s\n" % (level + ")", tcl_list(PIN_LAYERS[level]))
         text += "set supply_layers(%-8s %s\n" % (level + ")", tcl_list(SUPPLY_LAYERS[level]))
-    text += "\n" + ruled("Stage margins in ps")
-    for stage, (setup, hold) in MARGINS.items():
-        text += "set setup_margin(%-13s %s\n" % (stage + ")", setup)
-        text += "set hold_margin(%-14s %s\n" % (stage + ")", 0 if hold is None else hold)
+    text += "\n" + ruled("Stage margins in ps, by level and stage")
+    for level, stages in MARGINS.items():
+        for stage, (setup, hold) in stages.items():
+            text += "set setup_margin(%-21s %s\n" % ("%s,%s)" % (level, stage), setup)
+            text += "set hold_margin(%-22s %s\n" % ("%s,%s)" % (level, stage), 0 if hold is None else hold)
     write_if_changed(os.path.join(args.out, "settings.tcl"), text)
 
     # rc.tcl
