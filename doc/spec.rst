@@ -1161,11 +1161,17 @@ the partition the estimate keeps 75.6% of nets within 10% (59.1% with the
 per-layer values). Judged on the top's run 07 routes, on which nothing
 was fitted, it keeps 62.4% (49.5%), with a median deviation of +2.2%. It
 gains on every layer and length class at the top; it is weakest on
-two-pin nets (56%) and on M5 (51%), and the largest deviations are nets
-that run alone over the memories or the partitions, where the gcell shares
-are averaged over tracks that the net does not neighbour. The fourth
+two-pin nets (56%) and on M5 (51%). Its largest deviations are two-pin
+nets read about twice too high: at the partition nets over the memories,
+at the top port and scan nets (``scan_in_*_buffered``, ``reg_rdata``,
+``rec_data``), whose extracted capacitance per micron is that of an
+isolated wire (about 0.09 fF/um) where their gcells' shares predict
+0.2 fF/um. At the top, 1,136 nets are read more than 10% high and 546 more
+than 10% low. In the flow,
+on the partition built with it (build R1), the stage's own estimate keeps
+74.0% of nets within 10%, with a median deviation of -0.2%. The fourth
 attempt therefore misses the 90% target too (runs/09_margins_wires.rst,
-9.3).
+9.3 and 9.7).
 
 9. Verification
 ===============

@@ -99,10 +99,14 @@ less than 1.5 points.
 
 At the top it gains on every layer (M7: 69.1% against 11.8%; M5, the
 weakest, 51.0% against 36.6%), every length class and every fanout; it is
-weakest on two-pin nets (56.3%). The largest remaining deviations are
-nets that run alone over memories or partitions, where a gcell's share
-is averaged over tracks that the net does not neighbour; nets with nine
-or more pins reach 81.4%. A gcell's share is an expectation over its
+weakest on two-pin nets (56.3%); nets with nine or more pins reach
+81.4%. The largest remaining deviations are two-pin nets read about twice
+too high: at the partition nets over the memories
+(``u_result/g_bank[0].u_sram/net3071``: 8.26 fF against 4.88 fF), at the
+top port and scan nets (``scan_in_20_buffered``: 6.21 against 2.82 fF;
+``reg_rdata[131]``: 26.41 against 12.51 fF), whose extracted capacitance
+per micron is that of an isolated wire. At the top, 1,136 nets are read
+more than 10% high and 546 more than 10% low. A gcell's share is an expectation over its
 tracks, so a net's actual neighbours scatter around it. The fourth attempt
 misses the 90% target as the three before it did, by a smaller margin.
 
@@ -243,27 +247,150 @@ was lowered. Hold passes at both levels with the margins of release 1.0.
 ===================================
 
 The top's tree stage had mirrored 15,656 cells in the release build
-against 15,655 in run 07. Two runs of ``cts.tcl`` from the same
-``3_place.odb`` at 8 threads gave logs that differ only in that line, and
-databases that differ only in the orientation of one hold buffer
+against 15,655 in run 07. Two runs of release 1.0's ``cts.tcl`` from the
+same ``3_place.odb`` at 8 threads gave logs that differ only in that line,
+and databases that differ only in the orientation of one hold buffer
 (``hold9386``: MX in one, R180 in the other). Two more runs with address
 randomization off (``setarch -R``) also differed (15,655 and 15,656), so
-the order of allocations is not the cause. Two runs that wrote the
-database just before ``optimize_mirroring`` gave byte-identical databases
-there, and ``optimize_mirroring`` alone on that stored database mirrored
-15,656 cells in each of 14 sessions (7 at 8 threads, 7 at 1). So the
-command gives a different result in the session that created the hold
-buffers than in one that reads them from the database; its own source was
-not read. The tree stage now ends before mirroring (``4_1_cts.odb``) and
-``flow/scripts/mirror.tcl`` mirrors in a session of its own; two runs of it
-gave byte-identical ``4_cts.odb`` files.
+randomized addresses alone are not the cause. Two further runs that wrote
+the database just before ``optimize_mirroring`` gave byte-identical
+databases there and 15,655 mirrored cells each, while
+``optimize_mirroring`` alone on that stored database mirrored 15,656 cells
+in each of 14 sessions (7 at 8 threads, 7 at 1). The command thus gives a
+different result in the session that created the hold buffers than in one
+that reads them from the database, and varies between such sessions; its
+own source was not read. The tree stage now ends before mirroring
+(``4_1_cts.odb``) and ``flow/scripts/mirror.tcl`` mirrors in a session of
+its own. Two runs of it on that stored database gave byte-identical
+``4_cts.odb`` files (15,656 cells mirrored), and a second run on each
+level of builds R1 and R2 gave the same file as the build (9,858 and
+15,799 cells mirrored).
 
 9.7 Trial builds
 ================
 
-@TRIALS@
+Each trial ran in a build folder of its own, at 8 threads. Builds R1 and
+R2 ran with ``make`` in a copy of the checkout; trials T1 and T2 ran the
+stage scripts one by one from a copied floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Flow
+     - Level and stages
+     - Result
+   * - T1
+     - 12d988f: partition pins planned at -192.5 ps before the tree
+     - top, placement to global route, on release 1.0's partition
+     - placement +44.7 ps; tree stage -25.3 ps (-37.3 ps after mirroring);
+       global route -50.0 ps, all on cube-port input paths (release 1.0:
+       -9.6, -13.2 and -3.3 ps). Cause of the approach's failure in 9.4;
+       removed in ab8de15.
+   * - R1
+     - 12d988f for the partition (its stages are those of ab8de15): gcell
+       estimate at global route, mirroring stage
+     - partition, to GDS and its views
+     - SIGNOFF PASS (28 passed; ``lock``, ``frozen``, ``rebuilt`` and
+       ``levels`` not applicable in the copy): setup +8.9 ps, hold
+       +12.1 ps, 51.2 mW, cell area 3,991.3 um2. Flow correlation 74.0%
+       of nets within 10% (release 1.0: 59.1%), WNS gap 9.8 ps, no failing
+       endpoint. Margins PASS (below). Global route +20.8 ps (release 1.0:
+       +20.0 ps).
+   * - R2
+     - ab8de15 on R1's views: gcell estimate, mirroring stage, margins of
+       release 1.0
+     - top, floorplan to GDS
+     - tree stage -2.3 ps (-4.3 ps after mirroring); global route -17.3 ps
+       before repair (TNS -876.2 ps), -4.3 ps after, on cube-port input
+       paths. Detailed routing and the later stages: see the end of this
+       section.
+   * - T2
+     - 21a67f6: the top's margins 80, 60 and 50 ps
+     - top, placement to global route, from R2's floorplan and R1's views
+     - placement +76.9 ps; tree stage -5.0 ps (-6.2 ps after mirroring);
+       global route -7.9 ps before repair with TNS -41.8 ps, -7.9 ps
+       after (TNS -13.8 ps), on ``u_cube_port/pin_data[170]``.
+
+The partition's margins on build R1 (its global-route session timed with
+the gcell estimate):
+
+.. code-block:: text
+
+   Setup, slow corner, func
+     stage         endpoints  stage  extr.  median     all   worst critical      p99   worst  margin   over failing verdict
+                               only   only             p99                    crit.   crit.
+     placement          4326      0      0    13.8   146.0   194.7      217    41.7    54.8      45    715       0    PASS
+     clock tree         4326      0      0    -0.1    26.7    44.9      217     9.1    13.9      30     29       0    PASS
+     global route       4326      0      0     1.3    25.6    41.2      217    16.2    20.2      20    137       0    PASS
+
+   Hold, fast corner, func
+     stage         endpoints  stage  extr.  median     all   worst critical      p99   worst  margin   over failing verdict
+                               only   only             p99                    crit.   crit.
+     placement          4326      0      0     2.6    28.7    41.6       --      --      --      --     --      --      --
+     clock tree         4326      0      0     0.3     9.3    26.2     3819     9.3    26.2      15      5       0    PASS
+     global route       4326      0      0    -0.5     4.9     9.4     3813     4.9     9.4      10      0       0    PASS
+
+The partition loses 5.3 ps of setup against release 1.0 (+8.9 against
++14.2 ps) and still passes; the gcell estimate's median deviation from
+OpenRCX on its long nets is -0.2%, where the per-layer values read -2.9%,
+and its global-route stage repaired on that estimate. The top's higher margins leave global route
+with a twentieth of the negative slack that build R2 started its repair
+with; what neither margin moves is the cube port's input registers, whose
+paths are a port, up to eleven hold buffers and a register (9.4).
+
+Build R2 after global route: detailed routing ended with 0 violations and
+the ECO stage with 0; the ECO stage added 85 hold buffers (release 1.0's
+build: 38), after 4,219 in the tree stage and 197 at global route (4,206
+and 11). The flow's extraction gives setup +1.0 ps and hold +10.3 ps; the
+final stage's threshold-voltage swap changed no cell. Sign-off was run on
+part of its checks only (``signoff run signoff/ddm_top.toml --only
+slack,corners,electrical,clocks``, SIGNOFF FAIL as a partial run):
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 157 s
+           fail slew/func/SS: 7 pins over; worst u_phase_acc/_17675_/C 0.3225 ns (at most 0.32), ...
+           fail slew/func/FF: 36 pins over; worst u_phase_acc/_17675_/C 0.3412 ns (at most 0.32), ...
+   PASS  slack        30 of 30 items passed, 158 s
+   PASS  corners      11 of 11 items passed, 158 s
+   FAIL  clocks       15 of 16 items passed, 283 s
+           fail port_skew/func/FF/clk_core: 0.048995 ns (at most 0.04545), u_rec_port/output_beat[208]$_DFFE_PP_/CLK
+           at 0.3315, mean 0.2825; 45 of 519 port registers over
+   figures: period_ns=0.909 setup_slack_ns=0.004043 hold_slack_ns=0.006368
+
+Setup at the top is +4.0 ps at sign-off's ``slack`` check in build R2
+against +5.5 ps in release 1.0, and hold +6.4 against +9.4 ps; flat timing
+was not run on R2. Two misses that release 1.0 did not have come with the
+changed global-route repair: 7 to 36 pins of the phase accumulator
+slightly over the 320 ps slew limit (322.5 ps at the slow corner), and the
+record port's registers up to 49.0 ps from the mean arrival at the fast
+corner against 45.5 ps. Build R2 is therefore not signed off, and its
+margins are release 1.0's, not those of the main branch.
 
 9.8 What is open
 ================
 
-@OPEN@
+* Release 1.1: the main branch's flow (gcell estimate, mirroring stage,
+  margins for each level) has to be taken to SIGNOFF PASS at both levels
+  in one clean ``make signoff``, followed by ``make handoff-check`` and
+  ``signoff run --release``. Build R1 covers the partition; the top has
+  been run to global route with the new margins (T2) and, with the old
+  ones, through build R2 (9.7).
+* The capacitance correlation misses 90% after four estimates: 74.0%
+  (partition, in the flow) and 62.5% (top, on release 1.0's routes).
+* The top's setup margins of 80, 60 and 50 ps are set from release 1.0's
+  critical endpoints; whether they cover the optimism of a build made with
+  them is known only once such a build is routed and extracted.
+* The cube port's input registers: up to eleven hold buffers between port
+  and register, a capture clock 70 to 90 ps ahead of the port's reference
+  register, and 0.1 to 5 ps of extracted setup in release 1.0. They set
+  the top's worst setup in every build of this record, and a changed
+  placement moves them either way (T1: -50.0 ps at global route). In
+  release 1.0's routed top, ``u_cube_port/pin_data[143]`` has 0.1 ps of
+  setup at the slow corner, where its capture clock comes 93 ps before
+  the reference register's late arrival, and 38.0 ps of hold at the fast
+  corner, where it comes 31 ps after the reference's early arrival; its
+  hold buffers thus give 26 ps more hold than the ECO stage's 12 ps
+  margin asks for. Taking buffers off those paths after routing is the
+  next step for this port; it was not tried.

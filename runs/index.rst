@@ -179,6 +179,61 @@ the run stopped before global or detailed routing.
      - 0
      - 30,500 / 33,524
      - 3,991 / 4,656
+   * - 09 release 1.0 rebuilt
+     - both
+     - 378e327 (flow of 05b4c01)
+     - GDS; routed DEFs byte-identical to runs G and 07
+     - as 08R
+     - 0
+     - as 08R
+     - 0
+     - 0
+     - 30,500 / 33,524
+     - 3,991 / 4,656
+   * - 09 T1 planned partition latency
+     - ``ddm_top``
+     - 12d988f
+     - global route (trial)
+     - -50.0 (global route)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+   * - 09 R1 gcell estimate
+     - ``ddm_rx``
+     - 12d988f (partition stages as ab8de15)
+     - SIGNOFF PASS (28 passed)
+     - +8.9 (extracted, propagated)
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - --
+     - 3,991
+   * - 09 R2 gcell estimate
+     - ``ddm_top``
+     - ab8de15 on R1's views
+     - GDS; partial sign-off FAIL (slack passes; electrical, clocks fail)
+     - +4.0 (sign-off ``slack``)
+     - 0
+     - +6.4
+     - --
+     - --
+     - --
+     - --
+   * - 09 T2 top margins 80/60/50
+     - ``ddm_top``
+     - 21a67f6 on R1's views
+     - global route (trial)
+     - -7.9 (global route)
+     - -13.8
+     - --
+     - --
+     - --
+     - --
+     - --
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
@@ -202,4 +257,7 @@ Records:
 * ``08_release.rst``: the cause of the top's gate-level failures and the
   partition checks' fix, the sign-off and release runs of both levels, the
   hand-off set and its check, and the release build from a clean checkout.
-
+* ``09_margins_wires.rst``: the global-route capacitance error by cause,
+  the gcell estimate and its flow change, the stages' optimism by cause
+  and the margins check on critical endpoints, the tree stage's
+  repeatability, and trial builds T1, R1, R2 and T2.

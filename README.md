@@ -25,7 +25,27 @@ targets (capacitance correlation and stage margins); they are listed under
 the routed DEF of each level is byte-identical, both levels give SIGNOFF
 PASS, and every own check passes except the two listed misses.
 `signoff run --release` gives SIGNOFF PASS at both levels. Both runs are
-recorded in runs/08_release.rst (8.5 and 8.6).
+recorded in runs/08_release.rst (8.5 and 8.6). Release 1.0 is rebuilt from
+its own commit: `git checkout 05b4c01`, an empty `build/`, then
+`make signoff` and `make handoff-check`. It was rebuilt so once more on
+2026-12-24 from commit 378e327, whose flow is that of 05b4c01, with the
+same routed DEFs (runs/09_margins_wires.rst, 9.1).
+
+**After release 1.0.** The flow on the main branch differs from release
+1.0 in four ways (runs/09_margins_wires.rst): the global-route stage
+times and repairs with a gcell capacitance estimate (specification 8.3),
+the tree stage's mirroring runs in a session of its own so that the stage
+repeats exactly, the stage margins are given for each level with the
+top's setup margins raised to 80, 60 and 50 ps (specification 8.2), and
+`scripts/margins.py` judges the margins on the critical endpoints. The
+partition built with the first two (build R1) gives SIGNOFF PASS (setup
++8.9 ps, hold +12.1 ps). The top built on it with the first two and
+release 1.0's margins (build R2) passes sign-off's `slack` check (setup
++4.0 ps, hold +6.4 ps) but fails `electrical` (up to 36 phase-accumulator
+pins at 322 to 341 ps of slew against 320) and `clocks` (record-port
+registers 49.0 ps from the mean at the fast corner against 45.5); the
+top with the new margins (trial T2) has been judged at global route only.
+Release 1.1 is not declared, and the table below is release 1.0's.
 
 **RTL freeze.** The RTL is frozen at commit e9637e9. The changes after it
 touch only checks that simulation runs and synthesis ignores: commits
@@ -63,8 +83,8 @@ figure comes from the sign-off build (runs G and 07, signed off at commit
 | Gate-level simulation | every run | `ddm_rx` 16 of 16; `ddm_top` 24 of 24 (synthesized and final netlists, three random starts and all ones) | 08 (commit 14757af) |
 | Scan shift | every chain flushes 0011 | pass at both levels (40 chains at the top) | `scripts/scan_shift.sh` |
 | Four-state reset | no control output unknown | pass on the RTL and on the routed netlists | `scripts/reset_4state.sh [--netlist]` |
-| Correlation | 10% on 90% of nets; GRT WNS within its margin | capacitance 59.1% (`ddm_rx`), 49.6% (`ddm_top`); WNS gap -3.4 ps and no failing endpoint (`ddm_top`); WNS gap 3.7 ps and no failing endpoint (`ddm_rx`) | `scripts/correlation.py` |
-| Stage margins | each margin covers its stage's optimism | `ddm_rx`: placement misses (99th percentile 141.3 ps against 45), clock tree and global route pass; `ddm_top`: setup margins of placement (212.8 ps), clock tree (67.2 ps) and global route (24.4 ps) and both hold margins miss at the 99th percentile, with no endpoint failing at sign-off | `scripts/margins.py` |
+| Correlation | 10% on 90% of nets; GRT WNS within its margin | capacitance 59.1% (`ddm_rx`), 49.6% (`ddm_top`); WNS gap -3.4 ps and no failing endpoint (`ddm_top`); WNS gap 3.7 ps and no failing endpoint (`ddm_rx`). With the gcell estimate of the main branch: 74.0% (`ddm_rx`, build R1, WNS gap 9.8 ps) and 62.5% (`ddm_top`, release 1.0's routes) | `scripts/correlation.py`; R1 in runs/09 |
+| Stage margins | each margin covers its stage's optimism | release 1.0, judged over every endpoint: `ddm_rx` placement misses (141.3 ps against 45); `ddm_top` placement (212.8), clock tree (67.2) and global route (24.4) miss; no endpoint over a margin fails at sign-off. Judged over the critical endpoints (main branch): `ddm_rx` passes (41.7, 6.9, 7.2 ps; 41.7, 9.1, 16.2 in build R1), `ddm_top` needs 78.6, 59.9 and 47.9 ps against the 45, 30 and 20 ps it was built with | `scripts/margins.py`; runs/09 |
 | Pin channels | hold buffers only | pass (`ddm_rx`) | `scripts/check_floorplan.py --stage final` |
 | Hand-off set | the top's set times as at sign-off | 36 figures (two modes, three corners) within 0.01 ps of sign-off, against a 0.5 ps tolerance | 08, `make handoff-check` |
 | DRC, LVS | clean | clean at both levels (the top: 0 violations; 321,054 markers in rules that stock blocks break too are not judged) | sign-off |
@@ -124,6 +144,8 @@ top, and `signoff run --early` at both levels.
 | `scripts/scan_shift.sh LEVEL` | scan shift of every chain of a level's final netlist |
 | `scripts/flat_timing.sh` | flat timing of the top with all eight partitions, each mode and corner |
 | `scripts/check_vt_share.py`, `scripts/correlation.py` | SLVT share and the two correlation figures |
+| `scripts/wire_estimate.py` | the global-route capacitance error by cause, and the gcell estimate against OpenRCX (inputs from `scripts/wire_dump.py`) |
+| `scripts/margin_parts.py` | a stage's optimism split into clock, wire and netlist parts |
 
 A build folder `build/` is created on first use. Each stage reruns only when
 the content of its inputs changes.
@@ -132,18 +154,26 @@ the content of its inputs changes.
 
 Each miss stands in `signoff/pending` with its figure. They are:
 
-- The capacitance correlation (59.1% at `ddm_rx`, 49.6% at `ddm_top`,
-  against 90%) after three estimates (specification 8.3).
-- The stage margins against their measured optimism (`scripts/margins.py`):
-  the placement setup margin (45 ps) against a 99th percentile of 141.3 ps
-  (`ddm_rx`) and 212.8 ps (`ddm_top`), and at the top the clock-tree and
-  global-route margins too. No endpoint over a margin fails at sign-off, and
-  no margin has been changed yet, so this miss has had no attempt of its
-  own.
-- The top's database is not bit-repeatable from the clock-tree stage on:
-  the release build's detailed placement in that stage mirrored one cell
-  more than run 07's. Its routed DEF and every figure came out the same
-  (runs/08_release.rst, 8.6).
+- The capacitance correlation after four estimates (specification 8.3):
+  the gcell estimate of the main branch keeps 74.0% (`ddm_rx`, build R1)
+  and 62.5% (`ddm_top`) of nets within 10%, against 90%; the three
+  per-layer estimates before it kept 59.1% and 49.6%.
+- The stage margins: the top's release 1.0 build needs 78.6, 59.9 and
+  47.9 ps at placement, clock tree and global route. The main branch's
+  top margins (80, 60 and 50 ps) have been judged to global route only
+  (trial T2); they and the gcell estimate still have to be taken to
+  sign-off at the top, in one clean build, for release 1.1. Build R2
+  shows the top's slew and port-skew misses that such a build has to
+  close (runs/09_margins_wires.rst, 9.7).
+- The top's cube-port input registers are the worst setup endpoints of
+  release 1.0's top at the flow's extraction (0.1 ps) and of builds T1, R2
+  and T2 at global route: their paths are a port, up to eleven hold
+  buffers and a register, and no stage margin acts on them
+  (runs/09_margins_wires.rst, 9.4).
+- The tree stage's mirroring gave different results on identical inputs;
+  it now runs in a session of its own, which repeats exactly
+  (runs/09_margins_wires.rst, 9.6). Release 1.0's build keeps the old
+  stage.
 - Mutant survivors and the checks that answer them are listed in
   runs/03_mutants.rst. Coverage exclusions, each with its reason, are in the
   sign-off configurations.
