@@ -368,6 +368,55 @@ record port's registers up to 49.0 ps from the mean arrival at the fast
 corner against 45.5 ps. Build R2 is therefore not signed off, and its
 margins are release 1.0's, not those of the main branch.
 
+Trial T2 was then taken on through detailed route (0 violations), the
+ECO stage (setup -1.9 ps, hold +7.5 ps at the flow's extraction) and the
+final stage, whose threshold-voltage swap changed 16 cells for setup
++3.0 ps. No GDS was streamed. The same partial sign-off (in a copy of the
+checkout at 15cd9e0 whose build folder points at T2 and R1):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 138 s
+   PASS  slack        30 of 30 items passed, 139 s
+   PASS  corners      11 of 11 items passed, 140 s
+   FAIL  clocks       13 of 16 items passed, 259 s
+           fail port_skew/func/SS/clk_core: 0.045645 ns (at most 0.04545), u_rec_port/output_beat[208]$_DFFE_PP_/CLK
+           at 0.4937, mean 0.448; 3 of 519 port registers over
+           fail port_skew/func/TT/clk_core: 0.053344 ns (at most 0.04545), ... 66 of 519 port registers over
+           fail port_skew/func/FF/clk_core: 0.058281 ns (at most 0.04545), ... 111 of 519 port registers over
+   figures: period_ns=0.909 setup_slack_ns=0.015113 hold_slack_ns=0.00157
+
+With the main branch's flow, the top's setup at sign-off's ``slack``
+check is +15.1 ps (release 1.0: +5.5 ps) and hold +1.6 ps (+9.4 ps), and
+the slew misses of R2 are gone; the record port's registers miss the port
+skew limit at every corner, as in R2. The margins check on T2:
+
+.. code-block:: text
+
+   Setup, slow corner, func
+     stage         endpoints  stage  extr.  median     all   worst critical      p99   worst  margin   over failing verdict
+                               only   only             p99                    crit.   crit.
+     placement         10648      0      0    30.5   211.1   488.8      596   109.6   148.1      80   2095       0    FAIL
+     clock tree        10648      0      0     3.2    97.3   145.6      916   108.7   118.0      60    687       0    FAIL
+     global route      10648      0      0     0.8    56.5    91.4     1096    51.2    59.1      50    240       0    FAIL
+
+   Hold, fast corner, func
+     stage         endpoints  stage  extr.  median     all   worst critical      p99   worst  margin   over failing verdict
+                               only   only             p99                    crit.   crit.
+     placement         10644      0      0     0.7   126.1   166.9       --      --      --      --     --      --      --
+     clock tree        10644      0      0    -0.0    18.5    91.5    10051    15.3    71.2      15    165       0    FAIL
+     global route      10644      0      0    -0.2    10.7    29.2     9959    10.1    21.4      10    147       0    FAIL
+
+The higher margins did not cover their own stages: over the critical
+endpoints, placement now needs 109.6 ps (margin 80), the clock tree
+108.7 ps (60) and global route 51.2 ps (50), and hold at the tree and at
+global route misses by 0.3 and 0.1 ps. A higher margin moves the critical
+set to endpoints that the stage repaired harder and that later stages
+change more, so a margin set from one build's distribution does not hold
+in the build that it changes. This is the third attempt at the margins
+(after the check's critical set and the planned latency); the row stays
+open with these figures.
+
 9.8 What is open
 ================
 
@@ -379,9 +428,11 @@ margins are release 1.0's, not those of the main branch.
   ones, through build R2 (9.7).
 * The capacitance correlation misses 90% after four estimates: 74.0%
   (partition, in the flow) and 62.5% (top, on release 1.0's routes).
-* The top's setup margins of 80, 60 and 50 ps are set from release 1.0's
-  critical endpoints; whether they cover the optimism of a build made with
-  them is known only once such a build is routed and extracted.
+* The top's setup margins of 80, 60 and 50 ps, set from release 1.0's
+  critical endpoints, do not cover a build made with them (trial T2:
+  109.6, 108.7 and 51.2 ps needed). The record port's registers miss the
+  port skew limit in R2 and T2 (up to 58.3 ps at the fast corner against
+  45.5 ps).
 * The cube port's input registers: up to eleven hold buffers between port
   and register, a capture clock 70 to 90 ps ahead of the port's reference
   register, and 0.1 to 5 ps of extracted setup in release 1.0. They set

@@ -226,10 +226,10 @@ the run stopped before global or detailed routing.
    * - 09 T2 top margins 80/60/50
      - ``ddm_top``
      - 21a67f6 on R1's views
-     - global route (trial)
-     - -7.9 (global route)
-     - -13.8
-     - --
+     - final (no GDS); partial sign-off FAIL (slack, electrical pass; clocks fail)
+     - +15.1 (sign-off ``slack``)
+     - 0
+     - +1.6
      - --
      - --
      - --

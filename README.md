@@ -43,9 +43,12 @@ partition built with the first two (build R1) gives SIGNOFF PASS (setup
 release 1.0's margins (build R2) passes sign-off's `slack` check (setup
 +4.0 ps, hold +6.4 ps) but fails `electrical` (up to 36 phase-accumulator
 pins at 322 to 341 ps of slew against 320) and `clocks` (record-port
-registers 49.0 ps from the mean at the fast corner against 45.5); the
-top with the new margins (trial T2) has been judged at global route only.
-Release 1.1 is not declared, and the table below is release 1.0's.
+registers 49.0 ps from the mean at the fast corner against 45.5). The top
+with all four changes (trial T2, routed, no GDS) passes `slack` (setup
++15.1 ps, hold +1.6 ps), `electrical` and `corners`, and fails `clocks`
+(record-port registers up to 58.3 ps from the mean at the fast corner);
+the rest of sign-off was not run on R2 or T2. Release 1.1 is not
+declared, and the table below is release 1.0's.
 
 **RTL freeze.** The RTL is frozen at commit e9637e9. The changes after it
 touch only checks that simulation runs and synthesis ignores: commits
@@ -158,13 +161,16 @@ Each miss stands in `signoff/pending` with its figure. They are:
   the gcell estimate of the main branch keeps 74.0% (`ddm_rx`, build R1)
   and 62.5% (`ddm_top`) of nets within 10%, against 90%; the three
   per-layer estimates before it kept 59.1% and 49.6%.
-- The stage margins: the top's release 1.0 build needs 78.6, 59.9 and
-  47.9 ps at placement, clock tree and global route. The main branch's
-  top margins (80, 60 and 50 ps) have been judged to global route only
-  (trial T2); they and the gcell estimate still have to be taken to
-  sign-off at the top, in one clean build, for release 1.1. Build R2
-  shows the top's slew and port-skew misses that such a build has to
-  close (runs/09_margins_wires.rst, 9.7).
+- The stage margins, after three attempts (runs/09_margins_wires.rst,
+  9.5 and 9.7): the top's release 1.0 build needs 78.6, 59.9 and 47.9 ps
+  at placement, clock tree and global route over its critical endpoints;
+  with the margins raised to 80, 60 and 50 ps (trial T2) it needs 109.6,
+  108.7 and 51.2 ps, so a margin set from one build does not cover the
+  build that it changes. The partition passes.
+- Release 1.1: the top's record-port registers miss the port skew limit
+  in both top builds of the main branch's flow (R2, T2: up to 58.3 ps at
+  the fast corner against 45.5 ps), which release 1.0's top met (41.9
+  ps); that and a clean `make signoff` of both levels remain.
 - The top's cube-port input registers are the worst setup endpoints of
   release 1.0's top at the flow's extraction (0.1 ps) and of builds T1, R2
   and T2 at global route: their paths are a port, up to eleven hold
