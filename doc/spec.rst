@@ -947,7 +947,12 @@ of the stage's assumptions. On release 1.0's build (runs/09_margins_wires.rst,
 9.4 and 9.5), the partition's critical endpoints need 41.7, 6.9 and 7.2 ps
 at placement, clock tree and global route, within its margins, and the
 top's need 78.6, 59.9 and 47.9 ps (the last with the gcell estimate of
-8.3). The top's margins above are those figures rounded up. At its clock
+8.3). The top's margins above are those figures rounded up. They do not
+cover a build made with them: on the top of trial T2, routed with them,
+the critical endpoints need 109.6, 108.7 and 51.2 ps, because a higher
+margin moves the critical set to endpoints that the stage repaired harder
+and that later stages change more. The top's margins therefore miss the
+specification's rule, and are listed as pending. At its clock
 tree the wire part dominates (99th percentile 96.2 ps over every
 endpoint): the placement estimate cannot see the detours and layers of
 the long spine and channel nets. Hold needs 13.3 and 7.0 ps at the top,
