@@ -54,6 +54,66 @@ proc arrival_spread {pins} {
 }
 
 # ---------------------------------------------------------------------------
+# Port registers
+# ---------------------------------------------------------------------------
+
+# Sign-off judges the clock arrival at the registers on port paths against
+# their own mean (port skew). Here they are the registers that take data
+# from a port or drive one through buffers, delay cells and inverters only:
+# from each data port forward to a D pin, and from each output port back to
+# a Q or QN pin. Sign-off counted 519 port registers of the core clock on
+# trial T2 (runs/09); this rule finds 512 on the same placement, the rest
+# being registers behind an enable multiplexer.
+proc buffer_like {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match "BUF*" $master] || [string match "HB*" $master] || [string match "INV*" $master]}
+}
+
+proc port_registers {block clock_ports} {
+  set found [dict create]
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in $clock_ports} {
+      continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list $net]
+    set seen  [dict create]
+    while {[llength $queue] > 0} {
+      set net   [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] == $input} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        if {[buffer_like $inst]} {
+          set next [$inst findITerm [expr {$input ? "Y" : "A"}]]
+          if {$next ne "NULL" && [$next getNet] ne "NULL"} {
+            lappend queue [$next getNet]
+          }
+        } elseif {[$inst findITerm CLK] ne "NULL" && ![string match "ICG*" [[$inst getMaster] getName]]
+                  && (($input && $pin eq "D") || (!$input && $pin in {Q QN}))} {
+          dict set found [$inst getName] 1
+        }
+      }
+    }
+  }
+  return $found
+}
+
+set port_insts [port_registers $block {clk_core clk_ring}]
+puts "Port registers: [dict size $port_insts]"
+
+# ---------------------------------------------------------------------------
 # Sinks off the root
 # ---------------------------------------------------------------------------
 
@@ -146,6 +206,7 @@ set boundaries [list $west_x $centre_x $east_x]
 set channels   [list [[$block getDieArea] xMin] $west_x $centre_x $east_x [[$block getDieArea] xMax]]
 set channel_column {0 0 1 2 3}
 
+set core_port_pins {}
 foreach iterm $register_pins {
   lassign [centre [$iterm getBBox]] x y
   if {$y > $spine_high || $y < $spine_low} {
@@ -168,6 +229,15 @@ foreach iterm $register_pins {
   }
   if {[string match "ICG*" [[[$iterm getInst] getMaster] getName]]} {
     set name clk_gate_$column
+  }
+  # Port registers form groups of their own in each region. Left in the
+  # channel groups (release 1.0 and its rebuilds), the record port's output
+  # registers along the south edge shared a T-shaped group with the channel
+  # column above them, whose tree clocked the edge's west end 50 ps after
+  # its east end, and the port skew reached 58 ps at the fast corner.
+  if {[dict exists $port_insts [[$iterm getInst] getName]]} {
+    set name clk_port_[string range $name 4 end]
+    lappend core_port_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
   dict set     group_column $name $column
   dict lappend group_pins   $name $iterm
@@ -477,4 +547,16 @@ foreach name $groups {
   }
   puts [format "  %-18s slow %6.1f ps  fast %6.1f ps at the clock pins, %d line stages" \
     $name [expr {$slow / [llength $pins]}] [expr {$fast / [llength $pins]}] [dict get $line_stages $name]]
+}
+
+# Port skew as sign-off reads it: the latest and earliest port register of
+# the core clock against their mean, at each corner of the session
+set port_pins [lmap name $core_port_pins {sta::find_pin $name}]
+foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+  set values [lmap pin $port_pins {get_property $pin $property}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  puts [format "Port skew, %s corner: %d port registers, mean %.1f ps, from %.1f to %.1f ps, skew %.1f ps" \
+    $corner [llength $values] $mean $low $high [expr {max($high - $mean, $mean - $low)}]]
 }
