@@ -511,14 +511,31 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       continue
     }
 
-    # New stages go between the tap and the group's driver
+    # New stages go between the tap and the group's driver, spread evenly
+    # along the way from the net's present driver to the group's driver, so
+    # that they also repeat the long wire. Stacked at the group's driver
+    # (release 1.0 to 52f10a7), the first stage took the whole wire from
+    # the tap, up to 120 um: wire delay, the same at both corners, then
+    # made the far groups late at the fast corner only (trial T2: the cube
+    # port's registers 74 ps after the reference register at FF at sign-off,
+    # 53 ps before it at SS at global route), and hold repair put eight or
+    # nine buffers on each cube-port input.
     set driver [$block findInst $name]
     set input  [$driver findITerm A]
     set net    [$input getNet]
     lassign [$driver getLocation] x y
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    lassign [$source getLocation] source_x source_y
     for {set stage 1} {$stage <= $stages} {incr stage} {
       dict incr line_stages $name
-      set net [clock_buffer ${name}_delay_[dict get $line_stages $name] $delay_cell $x $y $net]
+      set share [expr {double($stage) / ($stages + 1)}]
+      set net [clock_buffer ${name}_delay_[dict get $line_stages $name] $delay_cell \
+        [expr {$source_x + $share * ($x - $source_x)}] [expr {$source_y + $share * ($y - $source_y)}] $net]
     }
     $input disconnect
     $input connect $net
