@@ -58,21 +58,26 @@ proc arrival_spread {pins} {
 # ---------------------------------------------------------------------------
 
 # Sign-off judges the clock arrival at the registers on port paths against
-# their own mean (port skew). Here they are the registers that take data
-# from a port or drive one through buffers, delay cells and inverters only:
-# from each data port forward to a D pin, and from each output port back to
-# a Q or QN pin. Sign-off counted 519 port registers of the core clock on
-# trial T2 (runs/09); this rule finds 512 on the same placement, the rest
-# being registers behind an enable multiplexer.
-proc buffer_like {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match "BUF*" $master] || [string match "HB*" $master] || [string match "INV*" $master]}
+# their own mean (port skew). Here they are the registers on a path from or
+# to a data port through any combinational cells: from each data input
+# forward through the fan-out cones to a D or SI pin, and from each output
+# back through the fan-in cones to a Q or QN pin. scan_en is left out, as
+# func holds it at 0 by case analysis. Until the release build this search
+# followed buffers and inverters only and stopped at D pins: it found 512
+# registers of the core clock where sign-off counts 519, and the first
+# register of a scan chain (SI from scan_in, which func also times), left in
+# the south channel's group, stood 48.6 ps from the port registers' mean at
+# the slow corner in that build's sign-off (runs/10). Handshake registers
+# behind a gate (such as the record port's skid_valid) were missed too.
+proc combinational {inst} {
+  set master [$inst getMaster]
+  expr {[$master getType] eq "CORE" && [$inst findITerm CLK] eq "NULL"}
 }
 
-proc port_registers {block clock_ports} {
+proc port_registers {block skip_ports} {
   set found [dict create]
   foreach bterm [$block getBTerms] {
-    if {[$bterm getName] in $clock_ports} {
+    if {[$bterm getName] in $skip_ports} {
       continue
     }
     set net [$bterm getNet]
@@ -95,13 +100,18 @@ proc port_registers {block clock_ports} {
         }
         set inst [$iterm getInst]
         set pin  [[$iterm getMTerm] getName]
-        if {[buffer_like $inst]} {
-          set next [$inst findITerm [expr {$input ? "Y" : "A"}]]
-          if {$next ne "NULL" && [$next getNet] ne "NULL"} {
-            lappend queue [$next getNet]
+        if {[combinational $inst]} {
+          # Forward to every output of the cell, or back to every input
+          foreach next [$inst getITerms] {
+            if {[$next getNet] eq "NULL" || [[$next getNet] getSigType] in {POWER GROUND}} {
+              continue
+            }
+            if {[$next isOutputSignal] == $input} {
+              lappend queue [$next getNet]
+            }
           }
         } elseif {[$inst findITerm CLK] ne "NULL" && ![string match "ICG*" [[$inst getMaster] getName]]
-                  && (($input && $pin eq "D") || (!$input && $pin in {Q QN}))} {
+                  && (($input && $pin in {D SI}) || (!$input && $pin in {Q QN}))} {
           dict set found [$inst getName] 1
         }
       }
@@ -110,7 +120,7 @@ proc port_registers {block clock_ports} {
   return $found
 }
 
-set port_insts [port_registers $block {clk_core clk_ring}]
+set port_insts [port_registers $block {clk_core clk_ring scan_en}]
 puts "Port registers: [dict size $port_insts]"
 
 # ---------------------------------------------------------------------------
