@@ -541,11 +541,49 @@ for {set pass 1} {$pass <= 4} {incr pass} {
       }
     }
     lassign [$source getLocation] source_x source_y
+    # The way runs straight within the spine. To a driver above or below
+    # the spine it runs along the spine to the nearest channel, along the
+    # channel to the driver's height, and then to the driver. A straight
+    # way from the spine to a north or south channel crosses a partition,
+    # where legalization moved the stages into the channel beside the
+    # group's driver (the release build: clk_port_north_2's first stage
+    # drove 11.2 fF, about 75 um of wire, and its cube-port inputs kept
+    # seven hold buffers each).
+    set way [list [list $source_x $source_y]]
+    if {$y > $spine_high || $y < $spine_low} {
+      set channel_x [lindex $channels 0]
+      foreach candidate $channels {
+        if {abs($x - $candidate) < abs($x - $channel_x)} {
+          set channel_x $candidate
+        }
+      }
+      set core_area [$block getCoreArea]
+      set channel_x [expr {max([$core_area xMin] + 2000, min([$core_area xMax] - 2000, $channel_x))}]
+      lappend way [list $channel_x $source_y] [list $channel_x $y]
+    }
+    lappend way [list $x $y]
+    set legs {}
+    set length 0.0
+    for {set index 1} {$index < [llength $way]} {incr index} {
+      lassign [lindex $way [expr {$index - 1}]] from_x from_y
+      lassign [lindex $way $index] to_x to_y
+      set leg [expr {hypot($to_x - $from_x, $to_y - $from_y)}]
+      lappend legs [list $from_x $from_y $to_x $to_y $leg]
+      set length [expr {$length + $leg}]
+    }
     for {set stage 1} {$stage <= $stages} {incr stage} {
       dict incr line_stages $name
-      set share [expr {double($stage) / ($stages + 1)}]
+      set distance [expr {$length * $stage / ($stages + 1)}]
+      foreach leg $legs {
+        lassign $leg from_x from_y to_x to_y leg_length
+        if {$distance <= $leg_length || $leg eq [lindex $legs end]} {
+          set share [expr {$leg_length > 0 ? min(1.0, $distance / $leg_length) : 0.0}]
+          break
+        }
+        set distance [expr {$distance - $leg_length}]
+      }
       set net [clock_buffer ${name}_delay_[dict get $line_stages $name] $delay_cell \
-        [expr {$source_x + $share * ($x - $source_x)}] [expr {$source_y + $share * ($y - $source_y)}] $net]
+        [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}] $net]
     }
     $input disconnect
     $input connect $net
