@@ -812,9 +812,20 @@ boundaries are at x = 120.65, 241.3 and 361.91), and within a segment by
 region: the spine, the channels and strip to the north, and those to the
 south. The cube port's registers in the north channels and the record
 port's in the south centre channel thus get leaf trees of their own, which
-keeps every leaf tree compact. Each group has a driver at the centre of its
-clock pins, fed from its tap through a delay line, and a leaf tree built by
-the tree builder. The clock gate of the accumulator forms a group of its
+keeps every leaf tree compact. Within each region, the port registers form a
+group of their own, so that no port register shares a leaf tree with the
+registers of a channel column. They are the registers on a path from or to a
+data port through any combinational cells: forward from each data input to
+a D or SI pin (the first register of each scan chain takes ``scan_in``,
+which ``func`` times too), back from each output to a Q or QN pin, with
+``scan_en`` left out. Each group has a driver at the centre of its clock
+pins, fed from its tap through a delay line, and a leaf tree built by the
+tree builder. The delay line's stages stand evenly spaced on the way from
+the tap to the group's driver, so that they also repeat that wire, which is
+up to 130 um long. Within the spine the way is straight; to a group above
+or below the spine it runs along the spine to the nearest channel, along
+the channel and then to the driver, so that no stage stands over a
+partition. The clock gate of the accumulator forms a group of its
 own, with the gate at the head of its leaf tree. The builder places the
 buffers of a leaf tree at points over the partitions, and legalization
 moves them into the nearest channel, up to 110 um from the pin registers of
@@ -840,7 +851,14 @@ spread of the mean arrival, against the 45.5 ps (5% of the period) that
 sign-off allows. A delay line is built of buffers alone and shrinks more
 from the slow to the fast corner than a tree with long wires does, so the
 balance is reported at both corners when the lines are set, and the tree
-stage's hold repair takes up what remains at the fast corner.
+stage's hold repair takes up what remains at the fast corner. With the
+stages stacked at the group's driver, the first stage drove the whole wire
+from the tap; that wire's delay hardly shrinks from the slow to the fast
+corner, so the far groups came late at the fast corner only, and the hold
+repair put eight or nine buffers on each cube-port input
+(runs/10_release_1_1.rst, 10.2). Spreading the stages is meant to remove
+that lateness at its cause; in the builds of that record it has not yet
+removed the cube inputs' hold buffers (10.4, 10.5).
 
 The branches below a tap are not shared between a partition's registers and
 the top's. Paths between a partition and a top register in another column
