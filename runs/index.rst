@@ -234,6 +234,61 @@ the run stopped before global or detailed routing.
      - --
      - --
      - --
+   * - 10 A port-register groups
+     - both
+     - 52f10a7, empty build folder
+     - GDS; ``ddm_rx`` SIGNOFF PASS, ``ddm_top`` SIGNOFF FAIL (slack)
+     - +8.9 / -2.2 (sign-off)
+     - --
+     - +12.1 / +11.2
+     - 0
+     - 0
+     - 30,510 / 34,162
+     - 3,991 / 4,716
+   * - 10 B spread delay lines
+     - both
+     - 3251f76, partition and top placement from A
+     - GDS; ``ddm_rx`` SIGNOFF PASS, ``ddm_top`` SIGNOFF FAIL (clocks)
+     - +8.9 / +2.2 (sign-off)
+     - 0
+     - +12.1 / +9.0
+     - 0
+     - 0
+     - 30,510 / 34,042
+     - 3,991 / 4,700
+   * - 10 C repeat of B
+     - both
+     - 3251f76, empty build folder
+     - top detailed route (stopped); databases byte-identical to B
+     - as B
+     - --
+     - --
+     - 0
+     - 0
+     - --
+     - --
+   * - 10 D port registers through any logic
+     - both
+     - e493d0a, placement from C
+     - GDS; ``ddm_rx`` SIGNOFF PASS (29 passed); ``ddm_top`` fails slack and electrical
+     - +8.9 / -11.5 (sign-off)
+     - --
+     - +12.1 / +10.9
+     - 0
+     - 0
+     - --
+     - --
+   * - 10 E delay lines along the channels
+     - ``ddm_top``
+     - ad098eb, placement from C
+     - GDS; partial sign-off FAIL (slack, clocks, corners pass; electrical fails)
+     - +13.7 (sign-off ``slack``)
+     - --
+     - +5.5
+     - 0
+     - 0
+     - --
+     - --
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
@@ -261,3 +316,6 @@ Records:
   the gcell estimate and its flow change, the stages' optimism by cause
   and the margins check on critical endpoints, the tree stage's
   repeatability, and trial builds T1, R1, R2 and T2.
+* ``10_release_1_1.rst``: the causes of the top's port skew and of its
+  cube-port setup, the port-register groups and the delay lines of the
+  top's tree, and builds A to E towards release 1.1.

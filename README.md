@@ -32,23 +32,30 @@ its own commit: `git checkout 05b4c01`, an empty `build/`, then
 same routed DEFs (runs/09_margins_wires.rst, 9.1).
 
 **After release 1.0.** The flow on the main branch differs from release
-1.0 in four ways (runs/09_margins_wires.rst): the global-route stage
-times and repairs with a gcell capacitance estimate (specification 8.3),
-the tree stage's mirroring runs in a session of its own so that the stage
-repeats exactly, the stage margins are given for each level with the
-top's setup margins raised to 80, 60 and 50 ps (specification 8.2), and
-`scripts/margins.py` judges the margins on the critical endpoints. The
-partition built with the first two (build R1) gives SIGNOFF PASS (setup
-+8.9 ps, hold +12.1 ps). The top built on it with the first two and
-release 1.0's margins (build R2) passes sign-off's `slack` check (setup
-+4.0 ps, hold +6.4 ps) but fails `electrical` (up to 36 phase-accumulator
-pins at 322 to 341 ps of slew against 320) and `clocks` (record-port
-registers 49.0 ps from the mean at the fast corner against 45.5). The top
-with all four changes (trial T2, routed, no GDS) passes `slack` (setup
-+15.1 ps, hold +1.6 ps), `electrical` and `corners`, and fails `clocks`
-(record-port registers up to 58.3 ps from the mean at the fast corner);
-the rest of sign-off was not run on R2 or T2. Release 1.1 is not
-declared, and the table below is release 1.0's.
+1.0 in the global-route stage's gcell capacitance estimate (specification
+8.3), the tree stage's mirroring in a session of its own, the stage
+margins for each level (the top's raised to 80, 60 and 50 ps,
+specification 8.2) with `scripts/margins.py` judging the critical
+endpoints (all in runs/09_margins_wires.rst), and in the top's clock tree
+(runs/10_release_1_1.rst, specification 7.3): port registers in groups of
+their own, found through any logic (52f10a7, e493d0a), and delay-line
+stages spread along the way from the tap, along the spine and the channels
+(3251f76, ad098eb). Release 1.1 is not declared. Its candidate build B
+(commit 3251f76, a `make signoff` of 2026-12-24) gives SIGNOFF PASS for
+the partition (setup +8.9 ps, hold +12.1 ps) and SIGNOFF FAIL for the top
+on one check: `clocks`, where the first register of one scan chain stood
+48.6 ps from the port registers' mean at the slow corner against 45.5 ps;
+every other check of the top that ran passes (setup +2.2 ps, hold +9.0 ps;
+`lock` was not applicable in its clone), and so
+do the own checks except flat timing (`func` slow setup -4.8 ps on the
+cube port's inputs, where release 1.0 had +0.9 ps) and the two listed
+misses. Build D (e493d0a, port registers found through any logic)
+passes the top's `clocks` but misses `slack` (-11.5 ps on a cube input)
+and `electrical`. Build E (ad098eb, the main branch's flow; partial
+sign-off only) passes `slack` (setup +13.7 ps, hold +5.5 ps), `clocks`
+and `corners`, and misses `electrical`: 18 to 56 phase-accumulator pins
+at up to 355 ps of slew against 320 ps (runs/10_release_1_1.rst, 10.5).
+The table below is release 1.0's.
 
 **RTL freeze.** The RTL is frozen at commit e9637e9. The changes after it
 touch only checks that simulation runs and synthesis ignores: commits
@@ -158,28 +165,40 @@ the content of its inputs changes.
 Each miss stands in `signoff/pending` with its figure. They are:
 
 - The capacitance correlation after four estimates (specification 8.3):
-  the gcell estimate of the main branch keeps 74.0% (`ddm_rx`, build R1)
-  and 62.5% (`ddm_top`) of nets within 10%, against 90%; the three
+  the gcell estimate of the main branch keeps 74.0% (`ddm_rx`, builds R1
+  and B) and 61.9% (`ddm_top`, build B) of nets within 10%, against 90%; the three
   per-layer estimates before it kept 59.1% and 49.6%.
-- The stage margins, after three attempts (runs/09_margins_wires.rst,
-  9.5 and 9.7): the top's release 1.0 build needs 78.6, 59.9 and 47.9 ps
-  at placement, clock tree and global route over its critical endpoints;
-  with the margins raised to 80, 60 and 50 ps (trial T2) it needs 109.6,
-  108.7 and 51.2 ps, so a margin set from one build does not cover the
-  build that it changes. The partition passes.
-- Release 1.1: the top's record-port registers miss the port skew limit
-  in both top builds of the main branch's flow (R2, T2: up to 58.3 ps at
-  the fast corner against 45.5 ps), which release 1.0's top met (41.9
-  ps); that and a clean `make signoff` of both levels remain.
-- The top's cube-port input registers are the worst setup endpoints of
-  release 1.0's top at the flow's extraction (0.1 ps) and of builds T1, R2
-  and T2 at global route: their paths are a port, up to eleven hold
-  buffers and a register, and no stage margin acts on them
-  (runs/09_margins_wires.rst, 9.4).
+- The stage margins, after four attempts (runs/09_margins_wires.rst,
+  9.5 and 9.7; runs/10_release_1_1.rst, 10.4): the top's release 1.0
+  build needs 78.6, 59.9 and 47.9 ps at placement, clock tree and global
+  route over its critical endpoints; with the margins raised to 80, 60
+  and 50 ps, trial T2 needs 109.6, 108.7 and 51.2 ps and build B 91.4,
+  65.2 and 77.8 ps, and build B's tree-stage hold misses by 1.3 ps. What
+  limits them is the cube inputs' hold buffers, which come after the
+  stage that they cost. The partition passes.
+- Release 1.1: a `make signoff` of the main branch with SIGNOFF PASS at
+  both levels and every own check but the two listed misses, then
+  `make handoff-check` and `signoff run --release`. Build B missed the
+  top's port skew by 3.1 ps on one register (answered by e493d0a: builds
+  D and E pass `clocks`) and gave away setup on the cube port's inputs
+  (build E regains it: +13.7 ps). Build E misses the 320 ps slew limit on
+  phase-accumulator pins, which is the next item to close
+  (runs/10_release_1_1.rst, 10.4 and 10.5).
+- The top's cube-port input registers set its worst setup in every build:
+  their paths are a port, seven to nine hold buffers and a register. With
+  the delay lines stacked, their capture clock came late at the fast
+  corner (runs/10_release_1_1.rst, 10.2); in build B the routed clock is
+  balanced at both corners, but the tree stage's hold repair had already
+  put most of the buffers there (five of seven on `cube_data[31]`), and
+  the paths end with 25 to 41 ps of
+  hold at the fast corner against a 12 ps margin (10.6). Taking surplus
+  hold buffers off after routing is the next step; it was not tried.
 - The tree stage's mirroring gave different results on identical inputs;
   it now runs in a session of its own, which repeats exactly
-  (runs/09_margins_wires.rst, 9.6). Release 1.0's build keeps the old
-  stage.
+  (runs/09_margins_wires.rst, 9.6); two builds of commit 3251f76, one from
+  an empty build folder, gave byte-identical top databases through
+  detailed routing (runs/10_release_1_1.rst, 10.4). Release 1.0's build
+  keeps the old stage.
 - Mutant survivors and the checks that answer them are listed in
   runs/03_mutants.rst. Coverage exclusions, each with its reason, are in the
   sign-off configurations.
