@@ -170,7 +170,7 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_2_route.sig
 	$$(call openroad,$(1),detail_route.tcl,5_2_route)
 
 # Post-route ECO on the extracted database, which final builds on
-$(BUILD)/$(1)/5_3_eco.sig: $(BUILD)/$(1)/5_2_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/route_settings.tcl $(5) FORCE
+$(BUILD)/$(1)/5_3_eco.sig: $(BUILD)/$(1)/5_2_route.odb $(COMMON) flow/scripts/eco.tcl flow/scripts/route_settings.tcl $(ECO_EXTRA_$(1)) $(5) FORCE
 	$$(signature)
 $(BUILD)/$(1)/5_3_eco.odb: $(BUILD)/$(1)/5_3_eco.sig
 	$$(call openroad,$(1),eco.tcl,5_3_eco,$(ECO_SETTINGS))
@@ -218,6 +218,9 @@ MEMORY_LEFS  := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef $(PLATFORM_DIR)/lef/fake
                 $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 # The top's tree is balanced against the routed partition's latency
 CTS_EXTRA_ddm_top    := flow/scripts/clock_top.tcl $(RX)/reports/clock_latency.txt
+# The top's ECO repairs slew on the extracted parasitics (specification 8.4)
+ECO_EXTRA_ddm_rx     :=
+ECO_EXTRA_ddm_top    := flow/scripts/slew_split.tcl
 
 KLAYOUT_LEFS_ddm_rx  := $(CELL_LEFS) $(MEMORY_LEFS)
 KLAYOUT_LEFS_ddm_top := $(CELL_LEFS) $(CURDIR)/$(RX)/abstract/ddm_rx.lef
