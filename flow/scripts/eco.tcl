@@ -93,14 +93,16 @@ set pins_before  [net_pins]
 global_route -start_incremental
 
 # Slew on the extracted parasitics (slew_split.tcl): repair_design below
-# sees only a wire-load model here. Loads within 5% of their limit count,
-# since every net is routed again after the repair. The partition keeps the
-# stage as it was: its build has no load over the limit after this stage,
-# and a changed partition changes the views that every top stage reads.
+# sees only a wire-load model here. Every net is routed again after the
+# repair, and on build E's top that moved the worst load of a net by a
+# factor of 0.81 to 1.19 (nets over 200 ps before and after), so loads over
+# 1/1.19 of their limit (a 16% margin) count. The partition keeps the stage
+# as it was: its build has no load over the limit after this stage, and a
+# changed partition changes the views that every top stage reads.
 if {$level eq "ddm_top"} {
   source [file join [file dirname [info script]] slew_split.tcl]
-  set slew_nets [slew_over_margin 0.05 {slow fast} [library_slew_limit]]
-  puts "ECO: [dict size $slew_nets] nets with loads over 95% of the slew limit"
+  set slew_nets [slew_over_margin 0.16 {slow fast} [library_slew_limit]]
+  puts "ECO: [dict size $slew_nets] nets with loads over 84% of the slew limit"
   slew_split [lsort [dict keys $slew_nets]] slew_split
 }
 

@@ -36,8 +36,17 @@ proc slew_over_margin {margin corners limit_ps} {
               $line -> pin limit slew slack]} {
         continue
       }
-      set net [get_nets -of_objects [get_pins $pin]]
-      set name [get_full_name $net]
+      set object [get_pins -quiet $pin]
+      if {$object ne ""} {
+        set name [get_full_name [get_nets -of_objects $object]]
+      } else {
+        # A port: its net carries the port's name in the database
+        set bterm [[ord::get_db_block] findBTerm $pin]
+        if {$bterm eq "NULL"} {
+          error "slew_over_margin: $pin is neither a pin nor a port"
+        }
+        set name [[$bterm getNet] getName]
+      }
       if {![dict exists $found $name] || $pin ni [dict get $found $name]} {
         dict lappend found $name $pin
       }
