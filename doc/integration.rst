@@ -14,10 +14,15 @@ Its behaviour at the ports is specified in *Doppler-division MIMO
 demodulator ports*, and its floorplan, clocking and budgets in
 *Doppler-division MIMO demodulator: specification*.
 
-The sign-off build is partition run G and top run 07 (runs/07_spine_capacity.rst),
-signed off at commit 14757af (runs/08_release.rst): both levels give
-SIGNOFF PASS there. The project's own checks that stay open are given in
-section 9.
+The sign-off build is build F of release 1.1 (commit aa8be58,
+runs/11_release_1_1.rst): both levels give SIGNOFF PASS there, and the
+hand-off set of section 8 is written from it. Its partition is the
+partition of release 1.0's flow with the gcell estimate (runs/09_margins_wires.rst),
+and its top has the clock tree of specification 7.3 and the ECO slew repair
+of specification 8.4. Release 1.0's sign-off build was partition run G and
+top run 07 (runs/07_spine_capacity.rst), signed off at commit 14757af
+(runs/08_release.rst); figures of it are named by those runs. The
+project's own checks that stay open are given in section 9.
 Every figure in this document names the run that gave it. The runs are
 listed in the following table, and their records are kept in ``runs/``.
 
@@ -43,11 +48,12 @@ listed in the following table, and their records are kept in ``runs/``.
      - ``signoff run signoff/ddm_top.toml --only ir,clocks,slack,electrical``
    * - G
      - ``ddm_rx``
-     - flow at 9278347 (sign-off build)
+     - flow at 9278347 (release 1.0's sign-off build)
      - ``signoff run signoff/ddm_rx.toml`` at commit cc20a91, SIGNOFF PASS
    * - 07
      - ``ddm_top``
-     - flow at a67420e, partition views of run G (sign-off build)
+     - flow at a67420e, partition views of run G (release 1.0's sign-off
+       build)
      - ``signoff run signoff/ddm_top.toml`` at commit cc20a91, SIGNOFF OPEN
        (gate-level simulation)
    * - 08
@@ -55,6 +61,11 @@ listed in the following table, and their records are kept in ``runs/``.
      - layouts of runs G and 07
      - ``signoff run`` at commit 14757af, SIGNOFF PASS at both levels;
        ``make handoff-check`` at commit 05b4c01
+   * - F
+     - both
+     - commit aa8be58 (release 1.1 sign-off build)
+     - ``make signoff``, SIGNOFF PASS at both levels; ``make
+       handoff-check``; ``signoff run --release`` at both levels
 
 The pins stand on the edges given in the following table. Pins on the
 north and south edges are on M5 and those on the east and west edges on
@@ -92,7 +103,9 @@ buffer (``BUFx24_ASAP7_75t_L``) 2 um inside the pin. A trunk runs from there
 down the centre channel to the spine centre, and an H-tree in the spine
 splits to four column taps. Each tap drives the clock pins of its column's
 two partitions and the delay lines of the top's register groups in its
-segment of the spine. The delay lines are set at the slow corner so that
+segment of the spine. The registers on the block's data ports form groups
+of their own in each region, so that their arrivals stay close to the
+port registers' mean. The delay lines are set at the slow corner so that
 the mean arrival of every group meets one target, the latest group's
 arrival. A partition pair counts there at its pins' arrival plus the
 partition's own mean register latency, so the top's registers and the
@@ -114,17 +127,18 @@ note on its ``clk_core`` pin.
      - Mean register latency of ``clk_core``
      - Run
    * - slow (SS, 0.63 V, 100 C)
-     - 449.2 ps
-     - 07
+     - 451.8 ps
+     - F
    * - typical (TT)
-     - 346.4 ps
-     - 07
+     - 346.9 ps
+     - F
    * - fast (FF)
-     - 288.0 ps
-     - 07
+     - 287.2 ps
+     - F
 
 The figures count the top's own registers only, as sign-off does (its
-``clock_arrival_clk_core`` figures of run 07).
+``clock_arrival_clk_core`` figures of build F). Release 1.0's were
+449.2, 346.4 and 288.0 ps (run 07).
 The skew at the boundary is given in the following table.
 
 .. list-table::
@@ -134,27 +148,27 @@ The skew at the boundary is given in the following table.
      - Limit
      - Value
      - Run
-   * - registers on port paths from the mean arrival, every corner
+   * - registers on port paths from the mean arrival, SS / TT / FF
      - 45.5 ps (5% of the period)
-     - 41.9 ps
-     - 07
+     - 36.2 / 37.0 / 37.8 ps (519 registers)
+     - F
    * - clock skew of the top's registers
      - --
-     - 67.2 ps
-     - 07
+     - 67.5 ps
+     - F
    * - clock pin slew at the typical corner
      - 60 ps
-     - within the limit (sign-off ``clocks`` passes)
-     - 07
+     - 45.2 ps (sign-off ``clocks`` passes)
+     - F
    * - partition mean register latency from its clock pin, slow corner,
        extracted
      - --
-     - 192.5 ps
-     - G
+     - 192.4 ps
+     - F
 
 The flow takes the partition's extracted latency from its slow view
-session, so the sign-off build's tree is balanced against run G's own
-figure of 192.5 ps.
+session, so the sign-off build's tree is balanced against the partition's
+own figure of 192.4 ps (192.5 ps in run G).
 
 2.2 Ring clock and crossings
 ----------------------------
@@ -163,8 +177,9 @@ figure of 192.5 ps.
 on the west edge next to the ring pins and clocks about 290 registers in
 the ring node, close to the pin, on a tree made by the tree builder alone.
 The ring ports count their budgets from the mean arrival of ``clk_ring``,
-which is 158.1 ps at the slow corner, 123.2 ps at the typical corner and
-103.8 ps at the fast corner (run 07).
+which is 144.3 ps at the slow corner, 111.3 ps at the typical corner and
+93.1 ps at the fast corner (build F; run 07 gave 158.1, 123.2 and
+103.8 ps).
 
 No port of the block crosses between the clocks. Every data port belongs
 to one clock (section 4), and the two reset ports are synchronized inside.
@@ -318,9 +333,9 @@ smallest transition limit of the cells that the input drives inside the
 block, and every output a ``max_capacitance`` equal to what its driver
 allows beyond the block's own wire and pins. The chip must meet both limits
 at every pin, in each corner's view. In the hand-off views of the sign-off
-build (runs/08_release.rst, 8.4) every input of either level carries
-320 ps, and the outputs carry 165.9 to 367.7 fF (``ddm_top``) and 91.9 to
-184.2 fF (``ddm_rx``). The views' setup and hold values are scalars taken
+build (runs/11_release_1_1.rst, 11.4) every input of either level carries
+320 ps, and the outputs carry 164.3 to 368.4 fF (``ddm_top``) and 91.9 to
+184.2 fF (``ddm_rx``); release 1.0's top views carried 165.9 to 367.7 fF. The views' setup and hold values are scalars taken
 at the transition of the sign-off driver at each pin (11 to 16 ps at the
 slow corner), so an input driven with a slower transition is timed
 correctly only in flat timing of the netlists.
@@ -352,9 +367,10 @@ The top is timed with the partitions as their views, so its sign-off leaves
 out the paths inside them. ``scripts/flat_timing.sh`` times the top and all
 eight partitions flat. It failed on run 05, at -91.2 ps of setup and
 -36.9 ps of hold at the slow corner and -80.0 ps of hold at the fast corner
-in ``func``. On the sign-off build (runs G and 07) it passes: in ``func``,
-setup +0.9 ps and hold +12.3 ps at the slow corner and hold +9.4 ps at the
-fast corner; in ``shift``, hold +14.5 ps (slow) and +10.5 ps (fast).
+in ``func``. On the sign-off build (build F) it passes: in ``func``,
+setup +9.4 ps and hold +28.2 ps at the slow corner and hold +10.6 ps at the
+fast corner; in ``shift``, hold +28.5 ps (slow) and +10.9 ps (fast).
+Release 1.0's build gave setup +0.9 ps in ``func`` (runs G and 07).
 
 4.4 Measured margins
 --------------------
@@ -369,20 +385,21 @@ following table.
      - Value
      - Run
    * - worst setup at sign-off, both modes and corners
-     - +5.5 ps (``func``, slow corner)
-     - 07
+     - +9.7 ps (``func``, slow corner, inside the phase selector)
+     - F
    * - worst hold at sign-off, both modes and corners
-     - +9.4 ps (fast corner)
-     - 07
+     - +2.0 ps (fast corner, ``cube_range[5]`` to its pin register)
+     - F
    * - worst setup and hold in flat timing with the eight partitions
-     - +0.9 ps and +9.4 ps
-     - 07, ``scripts/flat_timing.sh``
+     - +9.4 ps and +10.6 ps
+     - F, ``scripts/flat_timing.sh``
    * - pins over the 320 ps slew limit
-     - none (sign-off ``electrical`` passes)
-     - 07
+     - none; the worst is 307.2 ps at the fast corner (sign-off
+       ``electrical`` passes)
+     - F
    * - worst setup at global routing, slow corner
-     - -3.3 ps, on the cube inputs with their hold buffers
-     - 07, flow (runs/07_spine_capacity.rst)
+     - +19.0 ps
+     - F, flow (``scripts/correlation.py``)
 
 The worst setup and hold of each port group separately were not extracted
 from the sign-off reports.
@@ -493,24 +510,26 @@ are given in the following table.
      - 1%
      - 0.69%
      - 0.63%
-     - G
+     - F (as run G)
    * - ``ddm_top``
      - 2%
-     - 1.09%
-     - 0.87%
-     - 07
+     - 1.55%
+     - 1.48%
+     - F
    * - both
      - 3%
-     - 1.78%
-     - 1.50%
-     - G and 07, summed
+     - 2.24%
+     - 2.11%
+     - F, summed
 
 The top drew 416 mW in run 05, of which the partitions took 406 mW, so each
 rail carried 594 mA, about 12 mA per VDD bump (specification, section 6.3).
 One partition draws 51.2 mW at
-the sustained workload (run G). On the sign-off build the block draws
-419.6 mW on the workload run at the typical corner, of which 10.1 mW in
-the top's own cells (run 07). The memories' power is a stated figure, so every drop above is
+the sustained workload (run G and build F). On the sign-off build the
+block draws 420.0 mW on the workload run at the typical corner, of which
+10.5 mW in the top's own cells (build F; release 1.0's run 07: 419.6 and
+10.1 mW). The top's drop was 1.09% (VDD) and 0.87% (VSS) in run 07 on
+the same grid and bumps; the cause of the rise was not looked into. The memories' power is a stated figure, so every drop above is
 an estimate.
 
 5.3 Bump points assumed
@@ -669,16 +688,17 @@ has one file for each corner. ``make handoff-check`` times the top's set in
 ``sta``, one session for each mode and corner with only that corner loaded,
 and holds the worst setup and hold, and the worst paths into and out of the
 partitions, to the sign-off report of the same layout within 0.5 ps. On the
-sign-off build all 36 figures agree within 0.01 ps (runs/08_release.rst,
-8.4). An earlier form of the set, with one SDC for each mode written with
+sign-off build all 36 figures agree within 0.01 ps (build F,
+runs/11_release_1_1.rst, 11.4; release 1.0's set agreed as closely,
+runs/08_release.rst, 8.4). An earlier form of the set, with one SDC for each mode written with
 the three corners loaded, missed sign-off by 3.25 ps on the shift-mode port
 paths at the slow corner, and the check failed it.
 
 9. Known limitations
 ====================
 
-Both levels are signed off on the sign-off build (SIGNOFF PASS, runs G
-and 07 at commit 14757af, runs/08_release.rst). Two of the project's own
+Both levels are signed off on the sign-off build (SIGNOFF PASS, build F
+at commit aa8be58, runs/11_release_1_1.rst). Two of the project's own
 checks miss their targets; they stand in ``signoff/pending`` and are given
 in the following table with their figures.
 
@@ -689,15 +709,17 @@ in the following table with their figures.
      - Figure on the sign-off build
      - Run
    * - ``correlation_cap``
-     - 59.1% (``ddm_rx``) and 49.6% (``ddm_top``) of nets over 20 um with a
+     - 74.0% (``ddm_rx``) and 61.5% (``ddm_top``) of nets over 20 um with a
        global-route capacitance within 10% of OpenRCX, against 90%
-     - G and 07
+       (release 1.0: 59.1% and 49.6%)
+     - F
    * - ``margins``
-     - the placement setup margin (45 ps) against a 99th percentile of
-       141.3 ps (``ddm_rx``) and 212.8 ps (``ddm_top``); at the top the
-       clock-tree and global-route margins miss too (67.2 and 24.4 ps
-       against 30 and 20), with no endpoint failing at sign-off
-     - G and 07
+     - over the critical endpoints, the top needs 111.8 and 94.9 ps of
+       setup margin at placement and clock tree against 80 and 60 ps; its
+       global-route setup margin and both hold margins hold, and the
+       partition's margins hold; no endpoint that met a margin fails at
+       sign-off
+     - F
 
 The rows of the top's slack, slew, clocks and IR drop, of flat timing, of
 the four-state netlist run, of the endpoint correlation and of the

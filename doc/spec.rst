@@ -970,7 +970,12 @@ cover a build made with them: on the top of trial T2, routed with them,
 the critical endpoints need 109.6, 108.7 and 51.2 ps, because a higher
 margin moves the critical set to endpoints that the stage repaired harder
 and that later stages change more. The top's margins therefore miss the
-specification's rule, and are listed as pending. At its clock
+specification's rule, and are listed as pending. In release 1.1's build F
+(runs/11_release_1_1.rst, 11.5) the top's critical endpoints need 111.8,
+94.9 and 47.7 ps at placement, clock tree and global route, and 13.4 and
+6.5 ps of hold at clock tree and global route: the global-route setup
+margin and both hold margins hold there, the first two setup margins do
+not. At its clock
 tree the wire part dominates (99th percentile 96.2 ps over every
 endpoint): the placement estimate cannot see the detours and layers of
 the long spine and channel nets. Hold needs 13.3 and 7.0 ps at the top,
@@ -1195,6 +1200,47 @@ on the partition built with it (build R1), the stage's own estimate keeps
 74.0% of nets within 10%, with a median deviation of -0.2%. The fourth
 attempt therefore misses the 90% target too (runs/09_margins_wires.rst,
 9.3 and 9.7).
+
+8.4 Slew on routed nets
+-----------------------
+
+Every pin's transition is limited to 320 ps at each corner (the kit's
+default; OpenSTA takes it from the first Liberty view read). The
+global-route stage repairs slew and capacitance with 20% margin on its
+gcell estimate, and the post-route ECO's ``repair_design`` sees only a
+wire-load model (EST-0027). Neither sees the resistance that the detailed
+router gives a net whose many pins stand close together: pin access on M1
+and M2 and a via stack at every pin. In build E (runs/11_release_1_1.rst,
+11.1) one BUFx10 of the phase accumulator drove 71 OR3 inputs in a
+32 x 11 um patch with 23 fF of wire; the global-route estimate gave 66 ps
+at its output at the slow corner and no load of the top over the limit,
+and the routed net's 262 resistor segments add up to 9.0 kOhm, which left
+its far loads at 355 ps at the fast corner. The fast corner reads worst
+because the kit's FF views give the inputs about a quarter more
+capacitance (36.4 to 45.9 fF in all on this net, against 28.7 to 37.8 fF
+at SS).
+
+At the top, the ECO therefore reads the extracted slews before its repair
+(``flow/scripts/slew_split.tcl``). Every net is routed again after the
+repair, and in build E that alone moved each net's worst load by a factor
+of 0.81 to 1.19 (median 1.00, 99th percentile 1.14, over the 254 nets
+above 200 ps before and after; one scan-enable net went from 302.1 to
+332.9 ps). A net counts when a load is over 1/1.19 of its limit (a 16%
+margin, 268.8 ps) at either corner: its driver gets a twin, with the same
+master and its inputs on the same nets, placed at the centre of the half
+of the loads that lies farther from the driver, and that half moves to
+the twin. The loads keep their logic depth. Drivers that are registers,
+clock gates, partitions or ports, clock nets, and nets of one load are
+reported and left alone. On build E's routed top nine nets count: the
+phase accumulator's BUFx10, five scan-enable BUFx24 nets of 52 to 66
+loads, one BUFx6f of 3 loads, and two BUFx3 nets of one load each (272.5
+and 278.4 ps) that are left alone.
+
+The partition's ECO is unchanged: its build has no load over the limit
+after the ECO, and a changed partition changes the views that every top
+stage reads. Its three worst loads stand at 321.2 to 321.4 ps before its
+ECO and under 320 ps after it, only because the ECO routes them again;
+this is a known weakness of the partition's flow.
 
 9. Verification
 ===============

@@ -289,6 +289,17 @@ the run stopped before global or detailed routing.
      - 0
      - --
      - --
+   * - 11 F release 1.1 (ECO slew repair)
+     - both
+     - aa8be58, seeded from E
+     - GDS; SIGNOFF PASS at both levels (29 and 30 passed); ``--release`` SIGNOFF PASS at both levels; ``make handoff-check`` PASS
+     - +8.9 / +9.7 (sign-off)
+     - 0 / 0
+     - +12.1 / +2.0
+     - 0
+     - 0
+     - 30,510 / 33,576
+     - 3,991 / 4,671
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
@@ -319,3 +330,6 @@ Records:
 * ``10_release_1_1.rst``: the causes of the top's port skew and of its
   cube-port setup, the port-register groups and the delay lines of the
   top's tree, and builds A to E towards release 1.1.
+* ``11_release_1_1.rst``: the cause of build E's slew miss, the top ECO's
+  slew repair on extracted parasitics, and build F, the release 1.1 build,
+  with its hand-off check and release runs.
