@@ -203,10 +203,21 @@ and build E's:
 The top's setup at sign-off and flat is better than release 1.0's, so the
 rebuild gives none of it away; the final stage's VT swap had nothing to
 swap (the ECO ended at +9.7 ps). Hold at the fast corner is thinner:
-+2.0 ps on a cube input, where release 1.0 had +9.4 ps. The flow's
-extraction read no endpoint under +7.6 ps at the fast corner, so sign-off
-reads this path at least 5.6 ps worse than the flow does; the ECO's hold
-repair, with its 12 ps margin, runs before the ECO routes every net again.
++2.0 ps on a cube input, where release 1.0 had +9.4 ps. The flow reads
+the same path at +7.6 ps, and the whole difference is the port budget's
+reference register. The input delays count from the register nearest the
+mean clock arrival (``at_mean_arrival`` in the SDC). The flow's sessions
+load the slow and fast corners together, and there the reference is
+``u_cube_fanout/smp_data[117]``, clocked at 272.3 ps at the fast corner
+(early); sign-off loads one corner at a time and at the fast corner takes
+``u_selector/input_energy[116]``, clocked at 266.7 ps. The data arrival
+(73.4 ps after the reference) and the capture clock (324.5 ps) agree
+within 0.1 ps. So every hold repair of the flow reads the cube inputs
+5.6 ps better than sign-off at the fast corner (build F's final database,
+``report_checks -through cube_range[5]`` in a two-corner session against
+sign-off's ``timing/func/FF/hold.rpt``). The same mechanism can explain
+build D's cube-input setup (flow +2.5 ps, sign-off -11.5 ps) and why its
+VT swap found no path to swap; that was not measured.
 The twin ``slew_split_5`` moves the worst slew to its own input, 307.2 ps
 at FF, since the scan-enable net upstream of it now drives one more
 BUFx24 input (the twin stands at the far half's centre). IR drop is 1.55% (VDD) and 1.48% (VSS), as in builds B and D of
@@ -300,7 +311,9 @@ buffers still come after the stages that they cost. The partition
 passes.
 
 Weaknesses that no check of the specification fails on: the top's hold at
-the fast corner (+2.0 ps at sign-off), the partition's ECO without the slew
+the fast corner (+2.0 ps at sign-off; the flow's two-corner sessions take
+another port reference register than sign-off and read the cube inputs
+5.6 ps better, 11.3), the partition's ECO without the slew
 repair (three loads at 321 ps before its reroute), the top's one-load nets
 that the repair leaves alone (272.5 and 278.4 ps before the ECO), the IR
 drop's rise since release 1.0, and the surplus hold buffers on the cube

@@ -183,8 +183,12 @@ Further weaknesses, not in `signoff/pending` because no check of the
 specification fails on them:
 
 - The top's hold at the fast corner is +2.0 ps at sign-off (a cube input),
-  against +9.4 ps in release 1.0. The flow's extraction read no endpoint
-  under +7.6 ps there (runs/11_release_1_1.rst, 11.3).
+  against +9.4 ps in release 1.0. The flow reads the same path at +7.6 ps:
+  its sessions load both corners, so the port budgets' reference register
+  (`at_mean_arrival`) is another one than sign-off takes at the fast
+  corner, 5.6 ps later there (runs/11_release_1_1.rst, 11.3). The flow's
+  hold repair of the port paths should be judged with one corner loaded;
+  this was not done.
 - The top's cube-port input registers carry seven to nine hold buffers
   each, most from the tree stage's hold repair on the placement estimate
   (runs/10_release_1_1.rst, 10.6). Taking surplus hold buffers off after
