@@ -52,6 +52,7 @@ step top_function      signoff_step signoff/ddm_top.toml --only lock,design,benc
 step rx_gpl            make rx-gpl
 step rx_floorplan      python3 scripts/check_floorplan.py --level ddm_rx --stage gpl
 step rx_scan_shift     bash -c "make build/ddm_rx/3_3_place_gp.v && scripts/scan_shift.sh ddm_rx build/ddm_rx/3_3_place_gp.v"
+step shift_case        bash -c "sta -no_splash -exit scripts/shift_case_check.tcl | grep '^SHIFT CASE' | tee /dev/stderr | grep -q '^SHIFT CASE PASS$'"
 step top_synth         make top-synth
 step rx_early          signoff_step signoff/ddm_rx.toml  --early build/ddm_rx/3_3_place_gp.odb --out build/signoff_ci/rx_early
 step top_early         signoff_step signoff/ddm_top.toml --early build/ddm_top/results/1_synth.v --out build/signoff_ci/top_early

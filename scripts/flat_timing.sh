@@ -17,8 +17,16 @@ for file in build/ddm_rx/final.v build/ddm_rx/final.spef build/ddm_top/final.v b
   fi
 done
 
-# One session for each mode and corner, with only that corner loaded
+# The shift-mode case rule must time a gated flip-flop's paths
 failed=0
+if ! taskset -c "$cpus" sta -no_splash -exit scripts/shift_case_check.tcl > "$out_dir/shift_case.log" 2>&1 \
+   || ! grep -q "^SHIFT CASE PASS" "$out_dir/shift_case.log"; then
+  grep "^SHIFT CASE" "$out_dir/shift_case.log"
+  echo "FLAT FAIL: the shift-mode case rule leaves gated flip-flops untimed, see $out_dir/shift_case.log"
+  failed=1
+fi
+
+# One session for each mode and corner, with only that corner loaded
 for mode in func shift; do
   for corner in slow fast; do
     log=$out_dir/${mode}_$corner.log
@@ -35,8 +43,10 @@ for mode in func shift; do
       continue
     fi
     echo "$line"
-    read -r setup hold < <(echo "$line" | sed -E 's/.*setup (-?[0-9.]+) ps.*hold (-?[0-9.]+) ps/\1 \2/')
-    if ! awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s >= 0 && h >= 0) }'; then
+    read -r setup hold untimed < <(echo "$line" \
+      | sed -E 's/.*setup (-?[0-9.]+) ps.*hold (-?[0-9.]+) ps, untimed endpoints ([0-9]+)$/\1 \2 \3/')
+    if ! awk -v s="$setup" -v h="$hold" -v u="$untimed" \
+         'BEGIN { exit !(s ~ /^-?[0-9.]+$/ && h ~ /^-?[0-9.]+$/ && u ~ /^[0-9]+$/ && s >= 0 && h >= 0 && u == 0) }'; then
       failed=1
     fi
   done

@@ -31,12 +31,26 @@ set ::clock_tree_built 1
 read_sdc $project_dir/flow/sdc/ddm_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# OpenSTA passes no rising edge through a clock gate whose test enable is
-# held at 1, so in shift mode the scan flip-flops' SE pins are held in
-# place of the port, as in the flow
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set_case_analysis 1 [get_pins -hierarchical -filter "lib_pin_name == SE" *]
+  source $project_dir/flow/scripts/shift_case.tcl
+}
+
+# An endpoint that no clock reaches is left out of every figure. Clock gate
+# test enables are left out in shift mode, where scan_en has no budget.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set endpoint_log [sta::redirect_string_end]
+set untimed 0
+foreach line [split $endpoint_log \n] {
+  if {![regexp {^  (\S+)$} $line -> name]} {
+    continue
+  }
+  set pins [get_pins -quiet $name]
+  if {$mode eq "shift" && [llength $pins] == 1
+      && [string match ICG* [get_property [get_cells -of_objects $pins] ref_name]]} {
+    continue
+  }
+  incr untimed
 }
 
 # ---------------------------------------------------------------------------
@@ -52,4 +66,5 @@ report_check_types -max_slew -max_capacitance -violators >> $report
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-puts [format "FLAT %s %s setup %.1f ps, TNS %.1f ps, hold %.1f ps" $mode $corner $setup $tns $hold]
+puts [format "FLAT %s %s setup %.1f ps, TNS %.1f ps, hold %.1f ps, untimed endpoints %d" \
+        $mode $corner $setup $tns $hold $untimed]
