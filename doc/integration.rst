@@ -248,10 +248,15 @@ outcome of each reset at the ports is specified in the ports document
 start-up sequence.
 
 * The first access may come in the first cycle after a reset ends.
-* Ring requests are answered with the reset status until the ring side has
-  seen the end of a core reset, at most 12 ``clk_ring`` cycles later.
-* A packet whose header is sampled at one of the first three ``clk_ring``
-  edges after ``rst_ring_n`` rises is dropped whole.
+* A ring request is answered with the reset status when ``rst_core_n`` is
+  low at the ``clk_ring`` edge of cycle 8 of its packet (the cycle with valid
+  low after byte 7), and normally when ``rst_core_n`` rose before that edge.
+* Bytes sampled at the first two ``clk_ring`` edges after ``rst_ring_n``
+  rises are lost. After its own reset the ring node answers no request until
+  it has seen valid low, and forwards the rest of a cut packet unchanged, so a
+  request whose header is sampled at one of the first three edges is not
+  answered and may come back to the master unchanged. A request from the
+  fourth edge is answered.
 * The first cube cell after every core reset is dropped, so the source
   sends one lead-in cell.
 * The factor memories are not reset. Firmware writes them after both resets

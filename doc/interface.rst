@@ -232,7 +232,8 @@ the previous accepted beat. The rules below apply in order.
      - the unfinished cell is dropped and counted in
        ``STREAM_ERRORS.short_cells``
    * - unfinished cell dropped whose range index equals ``LAST_RANGE``
-     - a frame-end marker takes the place of the cell (section 4.4)
+     - a frame-end marker takes the place of the cell (section 4.4), and the
+       cell is also counted in ``STREAM_ERRORS.short_cells``
    * - first beats after a core reset
      - dropped until the range index changes, then framing starts
 
@@ -247,8 +248,11 @@ cells must carry different range indices, so ``LAST_RANGE`` is at least 1.
 3.3 Back-pressure
 -----------------
 
-``cube_ready`` is low while the core domain is in reset, and while the staging
-memories hold no free slot. A slot is free when its staging bank is open and
+``cube_ready`` is low while the core domain is in reset, and it falls when the
+staging memories hold no free slot. ``cube_ready`` is registered, so it falls
+up to two cycles after the last free slot is taken. The port keeps the beats
+of later cells taken meanwhile in its skid buffer and frames and counts them
+once a slot is free. A slot is free when its staging bank is open and
 has not yet received four complete cells. A bank that was closed becomes open
 again, empty, once every cell in it has been computed. ``cube_ready`` never
 waits for the record stream directly, but a stalled record stream stops cell
@@ -263,8 +267,11 @@ starts and so fills the staging memories.
 Each computed cell gives exactly one record of eight beats, receiver 0 first.
 A beat is transferred on a rising edge of ``clk_core`` at which ``rec_valid``
 and ``rec_ready`` are both high. The record port holds every output stable
-while ``rec_valid`` is high and ``rec_ready`` is low. ``rec_hyp``,
-``rec_energy`` and ``rec_range`` are the same on all eight beats of a record.
+while ``rec_valid`` is high and ``rec_ready`` is low. ``rec_data``,
+``rec_hyp``, ``rec_energy`` and ``rec_range`` are free while ``rec_valid`` is
+low, as are ``rec_first`` and ``rec_last`` outside the window that section
+4.3 gives. ``rec_hyp``, ``rec_energy`` and ``rec_range`` are the same on all
+eight beats of a record.
 
 Record beat K carries the four channels of receiver K in 48-bit words, as
 follows.
@@ -296,13 +303,14 @@ is held per result bank. While two records wait, no further cell is started.
 4.3 Records cut by a core reset
 -------------------------------
 
-A core reset discards any record in progress, and ``rec_valid`` is low from
-the second rising edge of ``clk_core`` after ``rst_core_n`` falls until the
-next record after the reset. ``rec_first`` and ``rec_last`` are low from the
-third edge until the first beat of that record. A sink must treat a beat with ``rec_first`` high
-as the start of a new record and discard any unfinished one. A sink that
-counts eight beats from ``rec_first`` receives every record after a reset
-whole.
+A core reset discards any record in progress. ``rec_valid`` is driven low by
+the second rising edge of ``clk_core`` after ``rst_core_n`` falls, so a
+receiver samples it low from the third, and it stays low until the next
+record after the reset. ``rec_first`` and ``rec_last`` are driven low by the
+third edge and stay low until the first beat of that record. A sink must
+treat a beat with ``rec_first`` high as the start of a new record and discard
+any unfinished one. A sink that counts eight beats from ``rec_first``
+receives every record after a reset whole.
 
 4.4 Frame end
 -------------
@@ -312,10 +320,13 @@ with the frame-end marker that replaces a dropped ``LAST_RANGE`` cell. A
 marker keeps its place among the cells, produces no record and needs no
 staging slot or result bank. At a frame end the phase-center totals are
 copied to the result registers, ``FRAME_COUNT`` is incremented and the
-totals are cleared, whether or not the last cell was accumulated. If
-``CTRL.stop`` is set, ``CTRL.run`` is cleared and ``STATUS.stopped`` set when
-the sequencer starts the ``LAST_RANGE`` cell or passes its marker, so that no
-cell after it is started (section 6.3). A marker passes only while
+totals are cleared, whether or not the last cell was accumulated. The totals
+are copied and ``FRAME_COUNT`` incremented once beat 7 of the ``LAST_RANGE``
+record has been read from the partitions, which can be while the record port
+still offers beat 6. A marker right behind a record may end its frame as
+early. If ``CTRL.stop`` is set, ``CTRL.run`` is cleared and ``STATUS.stopped``
+set when the sequencer starts the ``LAST_RANGE`` cell or passes its marker,
+so that no cell after it is started (section 6.3). A marker passes only while
 ``CTRL.run`` is set.
 
 5. Register ring
@@ -326,7 +337,8 @@ cell after it is started (section 6.3). A marker passes only while
 
 The ring carries packets of exactly eight consecutive bytes with
 ``ring_in_valid`` high, separated by at least one cycle with
-``ring_in_valid`` low. The bytes are as follows.
+``ring_in_valid`` low. ``ring_out_data`` is free while ``ring_out_valid`` is
+low. The bytes are as follows.
 
 .. list-table::
    :header-rows: 1
@@ -386,21 +398,25 @@ change. Every other byte, including responses, other nodes' packets and runs
 that are not eight bytes long, leaves unchanged.
 
 The node counts bytes from the first valid cycle after a cycle with valid low.
-A run is decoded only when the ninth cycle has valid low. After its own reset
-the node ignores its input until it sees valid low, so a packet cut by a reset
-anywhere on the ring is dropped whole. A reset of the ring domain loses the
-bytes inside the node. ``ring_out_valid`` is low during a ring reset.
+A run is decoded only when the ninth cycle has valid low. A reset of the ring
+domain loses the bytes inside the node, and ``ring_out_valid`` is low during a
+ring reset. Bytes sampled at the first two ``clk_ring`` edges after
+``rst_ring_n`` rises are lost. After its own reset the node answers no request
+until it has seen valid low, and forwards the rest of a cut packet unchanged,
+so a request whose header is sampled at one of the first three edges is not
+answered and may come back to the master unchanged. A request from the fourth
+edge is answered.
 
 A request is handed to the core domain through a synchronized four-phase
-handshake. A ring reset whose assertion reaches the node by cycle 10 of a
-request (the header is cycle 0) drops the request whole. From cycle 11 the
-core domain has taken it, and the access completes even if the ring is reset,
-but its response is lost. After a ring reset ends, the node is still in reset
-for two ring edges and then waits for valid low, so a packet that starts in
-the first two cycles after ``rst_ring_n`` rises is dropped whole. After a
-core reset ends, requests are answered with the reset status until the ring
-side has seen the core domain leave reset, which takes at most 12 ring
-cycles.
+handshake. The request is dropped whole when ``rst_ring_n`` is first sampled
+low at a ``clk_ring`` edge up to that of cycle 9 of its packet (the header is
+cycle 0), and it completes, with its response lost, when the first low sample
+is at the edge of cycle 11 or later. At the edge of cycle 10 it is dropped
+whole as well, unless ``rst_ring_n`` fell after the last ``clk_core`` edge
+before that edge, in which case it completes. A request is answered with the
+reset status when ``rst_core_n`` is low at the ``clk_ring`` edge of cycle 8 of
+its packet (the cycle with valid low after byte 7), and normally when
+``rst_core_n`` rose before that edge.
 
 D is sized for the worst back-to-back case, a write followed after one idle
 cycle by a read. The write is decoded at cycle 8 of its packet and its core
@@ -533,23 +549,31 @@ testbench run that shows each case (bench and plusargs).
        access was cut by a core reset
      - answered reset, nothing changes in the core domain after the reset.
        A factor write answered reset may have been done before the reset
-       took effect, because the factor memories are not reset.
+       took effect, because the factor memories are not reset. A broadcast
+       factor write is then done in all partitions or in none.
      - ``+test=ring`` (core reset in each ring cycle 4 to 20 and in each core
        cycle of ring cycles 7 to 13 of a write, requests inside a long core
        reset)
    * - register read in the first ring cycles after a core reset
-     - answered reset until the ring side has seen the end of the reset,
-       which takes at most 12 ring cycles, then answered normally
+     - answered reset when ``rst_core_n`` is low at the ``clk_ring`` edge of
+       cycle 8 of its packet (the cycle with valid low after byte 7), and
+       normally when ``rst_core_n`` rose before that edge
      - ``+test=ring``, ``+test=core_reset``
    * - ring reset during a core access
-     - up to cycle 10 of the packet the request is dropped whole, and from
-       cycle 11 the core access completes and its response is lost
+     - dropped whole when ``rst_ring_n`` is first sampled low at a
+       ``clk_ring`` edge up to that of cycle 9 of the packet, or at that of
+       cycle 10 unless ``rst_ring_n`` fell after the last ``clk_core`` edge
+       before that edge.
+       Otherwise the core access completes and its response is lost.
      - ``+test=ring`` (ring reset in each ring cycle 8 to 22, and at ten points
        one core cycle apart in each of cycles 8 to 13)
    * - packet that starts as a ring reset ends
-     - dropped whole when its header is sampled at one of the first three
-       ``clk_ring`` edges after ``rst_ring_n`` rises, answered normally from
-       the fourth edge
+     - bytes sampled at the first two ``clk_ring`` edges after
+       ``rst_ring_n`` rises are lost. The node answers no request until it
+       has seen valid low, and forwards the rest of a cut packet unchanged,
+       so a request whose header is sampled at one of the first three edges
+       is not answered and may come back to the master unchanged. A request
+       from the fourth edge is answered.
      - ``+test=ring``
    * - two requests to this node back to back
      - served in ring order, the first completes before the second starts
@@ -598,7 +622,9 @@ that shows each.
    * - stream stops in mid-cell
      - the cell waits in its slot, any number of cycles, until its beats
        arrive, and the complete cells of its bank wait with it, because a
-       bank with an unfinished cell does not close
+       bank with an unfinished cell does not close. A cell boundary is a
+       cycle in which no cell is in progress and no first beat of a cell is
+       taken, so cells that arrive back to back leave none.
      - ``ddm_top_tb +test=slow``
    * - stream stops in mid-bank with the engine idle
      - the bank closes at the cell boundary and its complete cells are computed

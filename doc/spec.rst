@@ -339,7 +339,9 @@ complete and not yet started. The rules are the following.
   slot free for the next cell.
 * A bank closes when its fourth cell is complete. It also closes at a cell
   boundary, with no cell in progress in it, when it holds at least one
-  complete cell and no start is waiting in the partitions.
+  complete cell and no start is waiting in the partitions. A cell boundary is
+  a cycle in which no cell is in progress and no first beat of a cell is
+  taken, so cells that arrive back to back leave none.
 * A closed bank is read-only and holds whole cells only. It opens again,
   empty, when the last of its cells has finished computing.
 * A cell starts only while ``CTRL.run`` is set, when fewer than two cells are
@@ -539,13 +541,16 @@ the ring crossing. The clocks must run during a reset.
      - The engine stops, all staged cells, results and records in progress
        are dropped, every register returns to its reset value, and every
        ring access is answered with the reset status. ``cube_ready`` and
-       ``rec_valid`` are low from the second ``clk_core`` edge after the
-       assertion until the reset ends. The factor memories keep their
+       ``rec_valid`` are driven low by the second ``clk_core`` edge after
+       ``rst_core_n`` falls, so a receiver samples them low from the third,
+       and stay low until the reset ends. ``rec_first`` and ``rec_last`` are
+       driven low by the third edge. The factor memories keep their
        contents. The ring node goes on forwarding.
    * - ``rst_ring_n`` alone
-     - Ring bytes inside the node are lost and ``ring_out_valid`` is low
-       from the second ``clk_ring`` edge after the assertion. Core state is
-       kept, and a core access that the core domain has taken completes.
+     - Ring bytes inside the node are lost, and ``ring_out_valid`` is driven
+       low by the second ``clk_ring`` edge after ``rst_ring_n`` falls, so a
+       receiver samples it low from the third. Core state is kept, and a
+       core access that the core domain has taken completes.
    * - both
      - the union of the above
 
@@ -1267,14 +1272,15 @@ the first reset on.
    * - Bench
      - Check
    * - top
-     - ``cube_ready`` and ``rec_valid`` low from the second ``clk_core`` edge
-       of a core reset until it ends
+     - ``cube_ready`` and ``rec_valid`` driven low by the second ``clk_core``
+       edge after ``rst_core_n`` falls, so sampled low from the third, until
+       the reset ends
    * - top
-     - ``rec_first`` and ``rec_last`` low from the third edge of a core reset
-       until the next record
+     - ``rec_first`` and ``rec_last`` driven low by the third edge after
+       ``rst_core_n`` falls, until the next record
    * - top
-     - ``ring_out_valid`` low from the second ``clk_ring`` edge of a ring
-       reset
+     - ``ring_out_valid`` driven low by the second ``clk_ring`` edge after
+       ``rst_ring_n`` falls, so sampled low from the third
    * - top
      - every ring byte leaves 16 ring cycles after it came in, unchanged
        unless it belongs to a request of this node, except where a ring
@@ -1359,8 +1365,12 @@ table says so.
      - ``+test=ring``: a ``THRESHOLD`` write whose header is sampled at edge
        1 to 6 after ``rst_ring_n`` rises; ``+test=core_reset``: a read right
        after each ring reset in traffic
-     - dropped whole (no response, register unchanged) at edges 1 to 3,
-       answered ok and done from edge 4
+     - bytes sampled at the first two ``clk_ring`` edges after the rise are
+       lost, and the node answers no request until it has seen valid low and
+       forwards the rest of a cut packet unchanged, so a write whose header
+       is sampled at edge 1 to 3 is not answered (register unchanged) and may
+       come back to the master unchanged, and one from edge 4 is answered ok
+       and done
    * - access in the first cycle after ``rst_n`` ends
      - ``ddm_rx_tb +test=resets`` and ``+test=modes``: a factor read and chirp
        0 of a cell in the first cycle after every reset
