@@ -200,7 +200,8 @@ four-phase handshake. The crossings are listed in the following table.
        acknowledge falls, taken on the synchronized request
    * - status and read data
      - held by the register bank from before the acknowledge rises until
-       the request falls, taken on the synchronized acknowledge
+       the request falls, through a core reset as well, and taken on the
+       synchronized acknowledge
    * - ``rst_core_n`` and ``rst_ring_n``
      - two-stage synchronizer in each domain
 

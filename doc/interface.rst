@@ -258,6 +258,16 @@ again, empty, once every cell in it has been computed. ``cube_ready`` never
 waits for the record stream directly, but a stalled record stream stops cell
 starts and so fills the staging memories.
 
+The port also holds back the first beat of a cell while 16 complete cells and
+frame-end markers wait to be started, or 15 when that beat ends a short
+``LAST_RANGE`` cell and so adds a marker. The short cell is dropped and its
+marker queued at once. Beats of the cell in progress are never held back. A
+held-back beat waits in the skid buffer, ``cube_ready`` is driven low by the
+``clk_core`` edge after the one at which that beat was transferred, and the
+beat transferred at that edge is the last one taken, so at most two beats
+wait. They are framed and counted once a cell or marker has left the queue,
+which needs ``CTRL.run`` set.
+
 4. Record stream
 ================
 

@@ -347,8 +347,14 @@ complete and not yet started. The rules are the following.
 * A cell starts only while ``CTRL.run`` is set, when fewer than two cells are
   held in the partitions, and when the result bank that it will write has
   been read out. Result banks are used in turn.
-* The queue holds 16 cells and markers. When it is full, the cube port
-  holds back a beat that would add an entry.
+* The queue holds 16 cells and markers. The cube port takes the first beat
+  of a cell only while the queue has room for the entry that the new cell
+  will add, behind the marker that the same beat adds when it ends a short
+  ``LAST_RANGE`` cell. It holds back every first beat while 16 entries are
+  queued, and a first beat that ends a short ``LAST_RANGE`` cell while 15
+  are queued. The short cell that a held-back beat ends is dropped at once
+  and its marker queued. No other beat is held back for the queue, so the
+  cell in progress can always end and its bank can close.
 * A part-filled bank closes only while ``CTRL.run`` is set, with no cell in
   progress in it, fewer than two cells held in the partitions and no
   unstarted cell waiting in the other bank.

@@ -20,6 +20,7 @@ module ddm_cube_port
   input  logic [RANGE_W-1:0] last_range,
   input  logic               slot_free,
   input  logic               queue_full,
+  input  logic               queue_almost_full,
 
   // Beat to the staging memories
   output logic               beat_valid,
@@ -184,7 +185,9 @@ module ddm_cube_port
   logic               short_drop;
   logic               extra_drop;
   logic               end_marker;
+  logic               queue_room;
   logic               stall;
+  logic               drop;
 
   assign same_range = !head_change;
   assign new_cell   = seen && !same_range;
@@ -194,11 +197,21 @@ module ddm_cube_port
   assign extra_drop = seen && same_range && phase == FULL;
   assign end_marker = short_drop && previous_range == last_range;
 
+  // A cell is started only while the queue has room for the entry that it
+  // will add, behind the marker of a cell that its first beat ends. The cell
+  // in progress can then always end, so its bank can close and the queue
+  // head can start; without this a full queue whose head lies in the open
+  // bank waits for that bank for good.
+  assign queue_room = end_marker ? !queue_almost_full : !queue_full;
+
   // A dropped cell leaves its slot to the new one, so only a cell that
   // follows a boundary needs a free slot
-  assign stall   = (new_cell && phase != FILLING && !slot_free)
-                || ((last_beat || end_marker) && queue_full);
+  assign stall   = new_cell && (!queue_room || (phase != FILLING && !slot_free));
   assign consume = head_valid && !stall;
+
+  // A short cell ends on the first beat of the next one even when that beat
+  // has to wait for room
+  assign drop = head_valid && short_drop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -213,6 +226,8 @@ module ddm_cube_port
       end else if (last_beat) begin
         phase <= FULL;
       end
+    end else if (drop) begin
+      phase <= FULL;
     end
   end
 
@@ -234,7 +249,7 @@ module ddm_cube_port
   assign cell_start = consume && new_cell;
   assign cell_done  = consume && last_beat;
   assign cell_range = head_range;
-  assign marker     = consume && end_marker;
+  assign marker     = drop && end_marker;
 
   // ---------------------------------------------------------------------------
   // Stream error counts
@@ -251,7 +266,7 @@ module ddm_cube_port
       short_cells <= '0;
       extra_beats <= '0;
     end else begin
-      short_seen <= consume && short_drop;
+      short_seen <= drop;
       extra_seen <= consume && extra_drop;
       if (short_seen && short_cells != 16'hFFFF)
         short_cells <= short_cells + 16'd1;
@@ -265,9 +280,12 @@ module ddm_cube_port
   // ---------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (!(held == 2'd2 && pin_beat))
         else $error("cube skid buffer overflow");
+      assert (!(queue_full && ((consume && last_beat) || (drop && end_marker))))
+        else $error("cell ended with a full queue");
+    end
   end
 
 endmodule

@@ -255,12 +255,11 @@ module ddm_regs
       refused <= 1'b1;
   end
 
-  // Response, held until the next access
+  // Response, held until the next access. The ring side may take it for up
+  // to two ring cycles after a core reset has started, so the reset must not
+  // clear it.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      access_rdata  <= '0;
-      access_status <= STATUS_OK;
-    end else if (state == DECODE) begin
+    if (state == DECODE) begin
       access_rdata <= '0;
       if (is_factor || is_broadcast) begin
         if (is_broadcast && !write)

@@ -24,6 +24,7 @@ module ddm_sequencer
   input  logic               marker,
   output logic               slot_free,
   output logic               queue_full,
+  output logic               queue_almost_full,
   output logic               beat_bank,
   output logic [1:0]         beat_slot,
 
@@ -204,7 +205,8 @@ module ddm_sequencer
     end
   end
 
-  assign queue_full = queue_count == 5'(QUEUE_DEPTH);
+  assign queue_full        = queue_count == 5'(QUEUE_DEPTH);
+  assign queue_almost_full = queue_count >= 5'(QUEUE_DEPTH - 1);
 
   // ---------------------------------------------------------------------------
   // Starts and cells in flight

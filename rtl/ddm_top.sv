@@ -113,6 +113,7 @@ module ddm_top
   logic                       marker;
   logic                       slot_free;
   logic                       queue_full;
+  logic                       queue_almost_full;
   logic [15:0]                short_cells;
   logic [15:0]                extra_beats;
 
@@ -196,26 +197,27 @@ module ddm_top
   // ---------------------------------------------------------------------------
 
   ddm_cube_port u_cube_port (
-    .clk         (clk_core),
-    .rst_n       (core_rst_n),
-    .cube_valid  (cube_valid),
-    .cube_ready  (cube_ready),
-    .cube_data   (cube_data),
-    .cube_range  (cube_range),
-    .rx_ready    (rx_ready),
-    .last_range  (last_range),
-    .slot_free   (slot_free),
-    .queue_full  (queue_full),
-    .beat_valid  (beat_valid),
-    .beat_chirp  (beat_chirp),
-    .beat_data   (beat_data),
-    .cell_open   (cell_open),
-    .cell_start  (cell_start),
-    .cell_done   (cell_done),
-    .cell_range  (cell_range),
-    .marker      (marker),
-    .short_cells (short_cells),
-    .extra_beats (extra_beats)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .cube_valid        (cube_valid),
+    .cube_ready        (cube_ready),
+    .cube_data         (cube_data),
+    .cube_range        (cube_range),
+    .rx_ready          (rx_ready),
+    .last_range        (last_range),
+    .slot_free         (slot_free),
+    .queue_full        (queue_full),
+    .queue_almost_full (queue_almost_full),
+    .beat_valid        (beat_valid),
+    .beat_chirp        (beat_chirp),
+    .beat_data         (beat_data),
+    .cell_open         (cell_open),
+    .cell_start        (cell_start),
+    .cell_done         (cell_done),
+    .cell_range        (cell_range),
+    .marker            (marker),
+    .short_cells       (short_cells),
+    .extra_beats       (extra_beats)
   );
 
   ddm_cube_fanout u_cube_fanout (
@@ -238,36 +240,37 @@ module ddm_top
   // ---------------------------------------------------------------------------
 
   ddm_sequencer u_sequencer (
-    .clk           (clk_core),
-    .rst_n         (core_rst_n),
-    .run           (run),
-    .stop          (stop),
-    .last_range    (last_range),
-    .stop_taken    (stop_taken),
-    .beat_valid    (beat_valid),
-    .cell_open     (cell_open),
-    .cell_start    (cell_start),
-    .cell_done     (cell_done),
-    .cell_range    (cell_range),
-    .marker        (marker),
-    .slot_free     (slot_free),
-    .queue_full    (queue_full),
-    .beat_bank     (beat_bank),
-    .beat_slot     (beat_slot),
-    .go_valid      (go_valid),
-    .go_bank       (go_bank),
-    .go_slot       (go_slot),
-    .go_rbank      (go_rbank),
-    .cell_finish   (cell_finish),
-    .flight_rbank  (flight_rbank),
-    .flight_range  (flight_range),
-    .engine_empty  (engine_empty),
-    .order_push    (order_push),
-    .order_marker  (order_marker),
-    .order_rbank   (order_rbank),
-    .order_full    (order_full),
-    .release_valid (release_valid),
-    .release_bank  (release_bank)
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .run               (run),
+    .stop              (stop),
+    .last_range        (last_range),
+    .stop_taken        (stop_taken),
+    .beat_valid        (beat_valid),
+    .cell_open         (cell_open),
+    .cell_start        (cell_start),
+    .cell_done         (cell_done),
+    .cell_range        (cell_range),
+    .marker            (marker),
+    .slot_free         (slot_free),
+    .queue_full        (queue_full),
+    .queue_almost_full (queue_almost_full),
+    .beat_bank         (beat_bank),
+    .beat_slot         (beat_slot),
+    .go_valid          (go_valid),
+    .go_bank           (go_bank),
+    .go_slot           (go_slot),
+    .go_rbank          (go_rbank),
+    .cell_finish       (cell_finish),
+    .flight_rbank      (flight_rbank),
+    .flight_range      (flight_range),
+    .engine_empty      (engine_empty),
+    .order_push        (order_push),
+    .order_marker      (order_marker),
+    .order_rbank       (order_rbank),
+    .order_full        (order_full),
+    .release_valid     (release_valid),
+    .release_bank      (release_bank)
   );
 
   ddm_selector u_selector (

@@ -170,7 +170,7 @@ reason = "the core reset enters a two-stage synchronizer in each domain"
 scheme = "qualified"
 from   = ["u_regs.access_status", "u_regs.access_rdata"]
 to     = ["u_ring_node.result_replace", "u_ring_node.result_status", "u_ring_node.result_rdata"]
-reason = "held by the register bank from before it raises the acknowledge until the request falls, and taken by the ring node on the synchronized acknowledge"
+reason = "held by the register bank from before it raises the acknowledge until the request falls, through a core reset as well (they have no reset), and taken by the ring node on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
