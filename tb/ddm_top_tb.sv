@@ -305,6 +305,12 @@ module ddm_top_tb;
     stream_length++;
   endfunction
 
+  // One case beat sent with another range index
+  function automatic void stream_add_as(input int origin, input logic [9:0] range_index);
+    stream_add(origin);
+    stream_range[stream_length - 1] = range_index;
+  endfunction
+
   function automatic void stream_add_range(input int first, input int last);
     for (int beat = first; beat <= last; beat++)
       stream_add(beat);
@@ -323,6 +329,13 @@ module ddm_top_tb;
     for (int beat = 0; beat < case_beats; beat++)
       if (beat_cell[beat] == cell_index && beat_chirp[beat] < chirps)
         stream_add(beat);
+  endfunction
+
+  function automatic void stream_add_cell_as(input int cell_index, input logic [9:0] range_index,
+                                             input int chirps = CHIRPS);
+    for (int beat = 0; beat < case_beats; beat++)
+      if (beat_cell[beat] == cell_index && beat_chirp[beat] < chirps)
+        stream_add_as(beat, range_index);
   endfunction
 
   function automatic logic [9:0] cell_range(input int cell_index);
@@ -665,6 +678,7 @@ module ddm_top_tb;
   longint source_resume   = 0;
   longint source_offered  = -1000;
   bit     source_hold_at_cell = 1'b0;
+  bit     source_withdraw = 1'b0;
   int     source_taken    = 0;
   int     last_taken      = -1;
 
@@ -695,7 +709,9 @@ module ddm_top_tb;
       end
     end
 
-    if (!cube_valid || taken) begin
+    if (source_withdraw) begin
+      cube_valid <= 1'b0;
+    end else if (!cube_valid || taken) begin
       if (source_may_offer()) begin
         cube_valid     <= 1'b1;
         cube_data      <= beat_mem[stream_origin[source_next]][255:0];
@@ -774,6 +790,7 @@ module ddm_top_tb;
     end else if (expect_cell[sink_next] >= 0) begin
       logic [255:0] wanted;
       wanted = record_mem[8 * expect_cell[sink_next] + sink_beat];
+      wanted[239:230] = 10'(expect_range[sink_next]);
       if (seen !== wanted)
         fail($sformatf("record %0d (cell %0d) beat %0d:\n  seen     %s\n  expected %s", sink_next,
                        expect_cell[sink_next], sink_beat, describe_beat(seen), describe_beat(wanted)));
@@ -1242,8 +1259,13 @@ module ddm_top_tb;
   // =========================================================================
 
   task automatic core_reset_pulse(input int cycles = CORE_RESET_CYCLES);
-    longint ring_start;
     @(negedge clk_core);
+    core_reset_hold(cycles);
+  endtask
+
+  // Asserts the core reset now, at a falling edge of clk_core
+  task automatic core_reset_hold(input int cycles = CORE_RESET_CYCLES);
+    longint ring_start;
     rst_core_n = 1'b0;
     ring_start = ring_cycle;
     repeat (cycles) @(posedge clk_core);
@@ -1958,6 +1980,318 @@ module ddm_top_tb;
   endtask
 
   // =========================================================================
+  // Full cell queue
+  // =========================================================================
+
+  localparam int         QUEUE_ENTRIES = 16;
+  localparam logic [9:0] LEAD_IN_RANGE = 10'd1020;
+  localparam logic [9:0] FIRST_RANGE   = 10'd1010;
+  localparam logic [9:0] HELD_RANGE    = 10'd1005;
+  localparam logic [9:0] FILLER_RANGE  = 10'd1001;
+
+  // Records that come before each frame end, in event order
+  int frame_records [0:MAX_FRAMES-1];
+
+  function automatic void count_frame_records();
+    int records;
+    int frame;
+    records = 0;
+    frame   = 0;
+    for (int index = 0; index < event_count && frame < MAX_FRAMES; index++) begin
+      if (event_kind[index] == EVENT_CELL)
+        records++;
+      if (event_kind[index] == EVENT_MARKER || event_range[index] == int'(last_range_now)) begin
+        frame_records[frame] = records;
+        frame++;
+      end
+    end
+  endfunction
+
+  // Most frame ends that may have passed once records records are out
+  function automatic int frames_allowed(input int records);
+    int frames;
+    frames = 0;
+    while (frames < expect_frames && frames < MAX_FRAMES && frame_records[frames] <= records)
+      frames++;
+    return frames;
+  endfunction
+
+  // Frame ends that must have passed once a record behind them is out
+  function automatic int frames_required(input int records);
+    int frames;
+    frames = 0;
+    while (frames < expect_frames && frames < MAX_FRAMES && frame_records[frames] < records)
+      frames++;
+    return frames;
+  endfunction
+
+  // Both resets together at their minimum length, then the registers. A
+  // beat that a stalled stream still offers is withdrawn in the reset, so
+  // that the next stream opens with its own lead-in cell.
+  task automatic queue_resets(input logic [9:0] last_range);
+    source_limit = source_next;
+    ring_idle();
+
+    @(negedge clk_core);
+    rst_core_n      = 1'b0;
+    rst_ring_n      = 1'b0;
+    source_withdraw = 1'b1;
+    fork
+      begin
+        repeat (RING_RESET_CYCLES) @(posedge clk_ring);
+        @(negedge clk_ring);
+        rst_ring_n = 1'b1;
+      end
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_n = 1'b1;
+      end
+    join
+    ring_release_cycle = ring_cycle;
+    source_withdraw    = 1'b0;
+
+    @(posedge clk_ring);
+    wait_core_side();
+    reg_write(ADDR_LAST_RANGE, {22'b0, last_range});
+    reg_write(ADDR_THRESHOLD, 32'h0);
+    reg_write(ADDR_REF_TX, {30'b0, case_ref_tx});
+    case_last_range = last_range;
+    last_range_now  = last_range;
+    threshold_now   = '0;
+    ref_tx_now      = case_ref_tx;
+  endtask
+
+  function automatic void start_queue_stream();
+    source_gap     = 0;
+    sink_gap       = 0;
+    source_every   = 0;
+    source_next    = 0;
+    source_limit   = stream_length;
+    last_taken     = -1;
+    resync_pending = 1'b0;
+    expect_from(0);
+    count_frame_records();
+  endfunction
+
+  function automatic void add_lead_in();
+    for (int beat = 0; beat < CHIRPS; beat++)
+      stream_add_as(beat, LEAD_IN_RANGE);
+  endfunction
+
+  // Waits until the source has sent its last beat or has been held back
+  // for 200 cycles
+  task automatic wait_source_held(input string what);
+    int held;
+    held = 0;
+    for (int cycle = 0; cycle < 4 * stream_length + 1000; cycle++) begin
+      @(posedge clk_core);
+      if (source_next >= stream_length && !cube_valid) begin
+        note($sformatf("%s: all %0d beats taken with CTRL.run low", what, stream_length));
+        return;
+      end
+      held = (cube_valid && !cube_ready) ? held + 1 : 0;
+      if (held == 200) begin
+        note($sformatf("%s: beat %0d of %0d (range %0d) held back with CTRL.run low", what, source_on_bus,
+                       stream_length, stream_range[source_on_bus]));
+        return;
+      end
+    end
+    fail($sformatf("%s: the source neither finished nor was held back", what));
+  endtask
+
+  // Waits at most cell_times cell times for every record, polling
+  // FRAME_COUNT so that a frame end out of place among the records shows,
+  // then checks the counts, the totals of the last frame and that nothing
+  // stays queued
+  task automatic queue_drain(input string what, input int cell_times);
+    longint        deadline;
+    logic [7:0]    status;
+    logic [31:0]   count;
+    logic [31:0]   data;
+    int            seen_frames;
+    bit            order_failed;
+    longint signed totals [0:7];
+    bit            complete;
+
+    waiting_for  = {"the records of ", what};
+    deadline     = core_cycle + longint'(cell_times) * CELL_CYCLES;
+    seen_frames  = 0;
+    order_failed = 1'b0;
+    while (sink_done < expect_records && core_cycle < deadline) begin
+      int records_before;
+      int records_after;
+      records_before = sink_done;
+      access(OP_READ, ADDR_FRAME_COUNT, 32'h0, status, count);
+      records_after = sink_done;
+      if (order_failed) begin
+        continue;
+      end else if (status != STATUS_OK) begin
+        fail($sformatf("%s: FRAME_COUNT read answered %s", what, status_name(status)));
+        order_failed = 1'b1;
+      end else if (int'(count) < seen_frames || int'(count) > frames_allowed(records_after)
+                   || int'(count) < frames_required(records_before)) begin
+        fail($sformatf("%s: FRAME_COUNT reads %0d after %0d, with %0d to %0d of %0d records out, expected %0d to %0d",
+                       what, count, seen_frames, records_before, records_after, expect_records,
+                       frames_required(records_before), frames_allowed(records_after)));
+        order_failed = 1'b1;
+      end else begin
+        seen_frames = int'(count);
+      end
+    end
+
+    if (sink_done < expect_records) begin
+      logic [31:0] state;
+      reg_read(ADDR_STATUS, state);
+      reg_read(ADDR_FRAME_COUNT, count);
+      fail($sformatf("%s: stalled, %0d of %0d records and FRAME_COUNT %0d of %0d frame ends after %0d cell times, STATUS %h, cube_ready %0d with beat %0d of %0d (range %0d) offered",
+                     what, sink_done, expect_records, count, expect_frames, cell_times, state, cube_ready,
+                     source_on_bus, stream_length, stream_range[source_on_bus]));
+      return;
+    end
+
+    // The last record comes after every frame end of the stream
+    waiting_for = {"the end of ", what};
+    reg_expect(ADDR_FRAME_COUNT, 32'(expect_frames), {"FRAME_COUNT after ", what});
+    reg_expect(ADDR_STREAM_ERRORS, {16'(expect_extra), 16'(expect_short)}, {"STREAM_ERRORS after ", what});
+    if (source_next < stream_length || cube_valid)
+      fail($sformatf("%s: %0d of %0d beats sent after the last record", what, source_next, stream_length));
+
+    if (expect_frames > 0 && expect_known[expect_frames - 1]) begin
+      read_totals(totals, complete);
+      if (!complete)
+        fail($sformatf("%s: phase total read refused", what));
+      for (int t = 0; t < 8; t++)
+        if (totals[t] != expect_total[expect_frames - 1][t])
+          fail($sformatf("%s: total %0d of the last frame end is %0d, expected %0d", what, t, totals[t],
+                         expect_total[expect_frames - 1][t]));
+    end
+
+    reg_write(ADDR_CTRL, 32'h0);
+    data = 32'h0;
+    for (int poll = 0; poll < 20 && data != 32'h1; poll++)
+      reg_read(ADDR_STATUS, data);
+    if (data != 32'h1)
+      fail($sformatf("%s: STATUS reads %h with every record out and CTRL.run cleared, expected 1", what, data));
+    note($sformatf("%s: %0d records, %0d frame ends and %0d short cells checked", what, expect_records,
+                   expect_frames, expect_short));
+  endtask
+
+  // CTRL.run low while a lead-in, complete cells and one-beat cells fill
+  // the queue, with a LAST_RANGE cell in progress behind it, then run set
+  task automatic queue_with_run_low(input int complete, input logic [9:0] last_range);
+    string what;
+    int    filler;
+    what   = $sformatf("full queue with CTRL.run low, %0d complete cells, LAST_RANGE %0d", complete, last_range);
+    filler = cell_first_beat(case_cells - 1);
+    queue_resets(last_range);
+
+    stream_clear();
+    add_lead_in();
+    for (int cell_index = 0; cell_index < complete; cell_index++)
+      stream_add_cell_as(cell_index, FIRST_RANGE + 10'(cell_index));
+    for (int marker = 0; marker < QUEUE_ENTRIES - complete; marker++) begin
+      stream_add_as(filler, last_range);
+      stream_add_as(filler, FILLER_RANGE + 10'(marker % 4));
+    end
+    stream_add_as(filler, last_range);
+    stream_add_cell_as(complete, HELD_RANGE);
+    start_queue_stream();
+
+    wait_source_held(what);
+    reg_write(ADDR_CTRL, 32'h1);
+    queue_drain(what, complete + 3);
+  endtask
+
+  // CTRL.run set throughout: five cells, a burst of one-beat cells that
+  // fills the queue behind the fifth, a LAST_RANGE cell in progress in its
+  // bank, then one more cell
+  task automatic queue_with_run_set(input logic [9:0] last_range);
+    string what;
+    int    filler;
+    what   = $sformatf("full queue with CTRL.run set, LAST_RANGE %0d", last_range);
+    filler = cell_first_beat(case_cells - 1);
+    queue_resets(last_range);
+    reg_write(ADDR_CTRL, 32'h1);
+
+    stream_clear();
+    add_lead_in();
+    for (int cell_index = 0; cell_index < 5; cell_index++)
+      stream_add_cell_as(cell_index, FIRST_RANGE + 10'(cell_index));
+    for (int marker = 0; marker < 20; marker++) begin
+      stream_add_as(filler, last_range);
+      stream_add_as(filler, FILLER_RANGE + 10'(marker % 4));
+    end
+    stream_add_as(filler, last_range);
+    stream_add_cell_as(5, HELD_RANGE);
+    start_queue_stream();
+    queue_drain(what, 6 + 3);
+  endtask
+
+  // Complete, short and LAST_RANGE cells at random, mostly one beat long
+  // and back to back, while CTRL.run is toggled. The stream ends with a
+  // complete cell.
+  task automatic queue_random(input int segments);
+    string      what;
+    logic [9:0] last_range;
+    logic [9:0] previous;
+    bit         run;
+    int         toggles;
+    last_range = 10'(1 + random_below(999));
+    what       = $sformatf("random cells with CTRL.run toggled, LAST_RANGE %0d", last_range);
+    queue_resets(last_range);
+
+    stream_clear();
+    add_lead_in();
+    previous = LEAD_IN_RANGE;
+    for (int segment = 0; segment < segments; segment++) begin
+      logic [9:0] range_index;
+      int         cell_index;
+      do
+        range_index = (random_below(3) == 0) ? last_range : FILLER_RANGE + 10'(random_below(19));
+      while (range_index == previous);
+      cell_index = int'(random_below(case_cells));
+      if (segment == segments - 1 || random_below(100) < 5)
+        stream_add_cell_as(cell_index, range_index);
+      else
+        stream_add_cell_as(cell_index, range_index, random_below(4) == 0 ? 1 + int'(random_below(CHIRPS - 1)) : 1);
+      previous = range_index;
+    end
+    start_queue_stream();
+    note($sformatf("%s: %0d records, %0d frame ends and %0d short cells expected", what, expect_records,
+                   expect_frames, expect_short));
+
+    run     = 1'b0;
+    toggles = 0;
+    while ((source_next < stream_length || cube_valid) && toggles < 16) begin
+      repeat (200 + random_below(CELL_CYCLES)) @(posedge clk_core);
+      run = !run;
+      reg_write(ADDR_CTRL, {31'b0, run});
+      toggles++;
+    end
+    if (!run)
+      reg_write(ADDR_CTRL, 32'h1);
+    queue_drain(what, expect_records - sink_done + 3);
+  endtask
+
+  task automatic test_queue();
+    logic [9:0] ranges [2];
+    watchdog_ns = 1000000.0;
+    ranges = '{10'd7, 10'd999};
+    power_up();
+    load_case("workload");
+    check_reset_values("after power-up");
+    load_factors(0);
+
+    for (int complete = 1; complete <= 3; complete++)
+      foreach (ranges[index])
+        queue_with_run_low(complete, ranges[index]);
+    queue_with_run_set(10'd7);
+    for (int round = 0; round < 2; round++)
+      queue_random(120);
+  endtask
+
+  // =========================================================================
   // Core resets in traffic
   // =========================================================================
 
@@ -2618,6 +2952,126 @@ module ddm_top_tb;
     check_shadows("after core resets in each core cycle of a crossing");
   endtask
 
+  // Core reset asserted one core cycle apart through ring cycles 8 to 13 of
+  // a request, counted from the edge that samples its header. Every answer
+  // must be the access's own or the reset status with the data echoed. The
+  // last point answered reset and the first answered normally are printed
+  // for each access.
+  task automatic core_reset_answers();
+    string       names [4];
+    logic [15:0] factor;
+    logic [23:0] factor_value;
+    names        = '{"read ID", "factor read", "write to ID", "factor write while running"};
+    factor       = factor_address(6, 1, 50);
+    factor_value = 24'h5A0F17;
+    reg_write(factor, {8'h00, factor_value});
+
+    for (int kind = 0; kind < 4; kind++) begin
+      real last_reset;
+      real first_own;
+      int  own_early;
+      real offsets [$];
+      bit  answers [$];
+      bit  past_end;
+      last_reset = -1.0;
+      first_own  = -1.0;
+      own_early  = 0;
+      past_end   = 1'b0;
+
+      for (int step = 0; !past_end; step++) begin
+        int          request;
+        logic [3:0]  opcode;
+        logic [15:0] address;
+        logic [31:0] sent;
+        logic [7:0]  own_status;
+        logic [31:0] own_data;
+        logic [7:0]  status;
+        logic [31:0] data;
+        realtime     header_time;
+        real         offset;
+
+        sent       = {8'hC0 + 8'(kind), 8'h5E, 8'(step), 8'h3B};
+        opcode     = (kind < 2) ? OP_READ : OP_WRITE;
+        address    = (kind == 0 || kind == 2) ? ADDR_ID : factor;
+        own_status = (kind < 2) ? STATUS_OK : (kind == 2) ? STATUS_ERROR : STATUS_BUSY;
+        own_data   = (kind == 0) ? ID_VALUE : (kind == 1) ? {8'h00, factor_value} : sent;
+        if (kind == 3)
+          reg_write(ADDR_CTRL, 32'h1);
+
+        request = ring_send(RING_NODE_ID, opcode, address, sent, 1);
+        mark_request  = request;
+        mark_position = 0;
+        wait_mark();
+        @(posedge clk_ring);
+        header_time = $realtime;
+        repeat (8) @(posedge clk_ring);
+        @(negedge clk_core);
+        while ($realtime - header_time < 8.0 * ring_period_ns + real'(step) * period_ns)
+          @(negedge clk_core);
+        offset   = $realtime - header_time;
+        past_end = offset >= 14.0 * ring_period_ns;
+
+        if (past_end) begin
+          ring_wait(request, status, data);
+        end else begin
+          fork
+            core_reset_hold();
+            ring_wait(request, status, data);
+          join
+        end
+
+        if (status == own_status && data == own_data) begin
+          if (!past_end) begin
+            offsets.push_back(offset);
+            answers.push_back(1'b1);
+            if (first_own < 0.0)
+              first_own = offset;
+          end
+        end else if (status == STATUS_RESET && data == sent && !past_end) begin
+          offsets.push_back(offset);
+          answers.push_back(1'b0);
+          last_reset = offset;
+        end else begin
+          fail($sformatf("%s %s: answered %s with data %h, expected %s with %h or reset with %h", names[kind],
+                         past_end ? "after the sweep" : {"with a core reset at ", sweep_point(offset)},
+                         status_name(status), data, status_name(own_status), own_data, sent));
+        end
+
+        // The next request waits until the ring side has seen the end of
+        // the reset, so that its answer belongs to its own sweep point
+        while (!past_end && ring_cycle < ring_release_cycle + 12)
+          @(posedge clk_ring);
+      end
+
+      // Every write was refused or cut, and each carried a value of its own
+      if (kind == 3) begin
+        reg_write(ADDR_CTRL, 32'h0);
+        wait_idle("after the factor writes while running");
+        reg_expect(factor, {8'h00, factor_value}, "factor word after writes while running cut by core resets");
+      end
+
+      foreach (offsets[index])
+        if (answers[index] && offsets[index] < last_reset)
+          own_early++;
+      $display("core reset boundary: %s: reset up to %s, own answer from %s%s", names[kind], sweep_point(last_reset),
+               sweep_point(first_own), own_early > 0 ? $sformatf(", %0d own answers before the last reset answer",
+               own_early) : "");
+    end
+    check_shadows("after core resets late in accesses");
+  endtask
+
+  // Ring cycle and core cycle of a point offset ns after the header edge
+  function automatic string sweep_point(input real offset);
+    int  cycle;
+    real remainder;
+    if (offset < 0.0)
+      return "no point";
+    cycle     = int'($floor(offset / ring_period_ns));
+    remainder = offset - real'(cycle) * ring_period_ns;
+    return $sformatf("ring cycle %0d core cycle %0d (%0.3f ns after its edge)", cycle, int'($floor(remainder / period_ns)),
+                     remainder);
+  endfunction
+
   // Ring reset asserted at ten points, one core cycle apart, inside each of
   // ring cycles 8 to 13 of a THRESHOLD write. The ring side samples every one of them at the same
   // edge, but the core side sees the reset at a different point of its
@@ -2768,7 +3222,7 @@ module ddm_top_tb;
   // Starts from whatever state the simulator gives (random with
   // +verilator+rand+reset+2), with both resets at their minimum length
   task automatic test_ring();
-    watchdog_ns = 400000.0;
+    watchdog_ns = 600000.0;
     power_up();
 
     ring_accesses();
@@ -2777,6 +3231,7 @@ module ddm_top_tb;
     core_reset_crossing();
     ring_reset_first_cycles();
     core_reset_core_cycles();
+    core_reset_answers();
     ring_reset_core_cycles();
     resets_in_traffic();
     resets_at_random();
@@ -2805,6 +3260,7 @@ module ddm_top_tb;
       "saturation": test_case("saturation", 0, 0);
       "ties":       test_case("ties", 40, 0);
       "framing":    test_framing();
+      "queue":      test_queue();
       "targets":    test_case("targets", 0, 40);
       "core_reset": test_core_reset();
       "ring":       test_ring();
