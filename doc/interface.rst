@@ -557,13 +557,20 @@ testbench run that shows each case (bench and plusargs).
        write ``CTRL`` after the stop
    * - any ring access while the core domain is in reset, or one whose
        access was cut by a core reset
-     - answered reset, nothing changes in the core domain after the reset.
-       A factor write answered reset may have been done before the reset
-       took effect, because the factor memories are not reset. A broadcast
-       factor write is then done in all partitions or in none.
+     - A core reset cuts an access when ``rst_core_n`` is sampled low at the
+       ``clk_ring`` edge of cycle 11 of its packet or earlier (the header is
+       cycle 0). The access is then answered reset, with the data bytes
+       echoed, and nothing changes in the core domain after the reset. When
+       ``rst_core_n`` falls after that edge, the access completes and is
+       answered with its own data and status. A factor write answered reset
+       may have been done before the reset took effect, because the factor
+       memories are not reset. A broadcast factor write is then done in all
+       partitions or in none.
      - ``+test=ring`` (core reset in each ring cycle 4 to 20 and in each core
-       cycle of ring cycles 7 to 13 of a write, requests inside a long core
-       reset)
+       cycle of ring cycles 7 to 13 of a write, in each core cycle of ring
+       cycles 8 to 13 of a read of ``ID``, a factor read, a write to ``ID``
+       and a factor write while ``CTRL.run`` is set, requests inside a long
+       core reset)
    * - register read in the first ring cycles after a core reset
      - answered reset when ``rst_core_n`` is low at the ``clk_ring`` edge of
        cycle 8 of its packet (the cycle with valid low after byte 7), and
@@ -651,6 +658,15 @@ that shows each.
        follows with its own
      - ``+test=stall`` (stalls of 10,000 and 20,000 cycles at beat 0, beat 5
        and in mid-readout, longer than a cell)
+   * - cell queue full behind a cell of the open bank, with a short
+       ``LAST_RANGE`` cell in progress in that bank
+     - the first beat of the next cell is held back, the short cell is
+       dropped and its marker queued, and the bank closes at the boundary.
+       Cells and markers then leave in stream order, with ``CTRL.run`` low
+       first or set throughout, and the held beat starts its cell.
+     - ``+test=queue`` (one to three complete cells with ``CTRL.run`` low,
+       five with it set, and random mixes of complete, short and
+       ``LAST_RANGE`` cells with ``CTRL.run`` toggled)
    * - frame-end markers while the readout order is full
      - each marker waits for room and ends its frame in cell order
      - ``+test=sparse`` (six markers behind two waiting records)

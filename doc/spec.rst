@@ -1411,12 +1411,17 @@ table says so.
        ``THRESHOLD`` write and at every second cycle of a broadcast factor
        write, ring reset at ten points one core cycle apart in each of ring
        cycles 8 to 13 of a write, core reset at each ring cycle 4 to 20 of a
-       factor write, and core reset at each core cycle of ring cycles 7 to
-       13 of a ``THRESHOLD`` write and of a factor write
+       factor write, core reset at each core cycle of ring cycles 7 to
+       13 of a ``THRESHOLD`` write and of a factor write, and at each core
+       cycle of ring cycles 8 to 13 of a read of ``ID``, a factor read, a
+       write to ``ID`` and a factor write while ``CTRL.run`` is set
      - ring reset: up to cycle 10 the write is done or dropped, in every
        partition alike, and from cycle 11 it is done; core reset: an access
        answered ok is done, one answered reset is done or not, and nothing
-       changes after the reset ends
+       changes after the reset ends. Each answer is the access's own (data
+       ``0x0DD30100`` for ``ID``, the word for a factor read, error for the
+       write to ``ID``, busy for the factor write, whose word is unchanged)
+       or the reset status with the data bytes echoed.
    * - mode change from ``func`` to ``shift`` and back
      - ``ddm_top_tb +test=core_reset`` and ``ddm_rx_tb +test=modes``: 300
        cycles at the 10 ns shift period with ``scan_en`` high and random
