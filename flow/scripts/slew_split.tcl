@@ -38,7 +38,8 @@ proc slew_over_margin {margin corners limit_ps} {
       }
       set object [get_pins -quiet $pin]
       if {$object ne ""} {
-        set name [get_full_name [get_nets -of_objects $object]]
+        # The database escapes the brackets of a bus bit, OpenSTA does not
+        set name [[sta::sta_to_db_net [get_nets -of_objects $object]] getName]
       } else {
         # A port: its net carries the port's name in the database
         set bterm [[ord::get_db_block] findBTerm $pin]
