@@ -78,7 +78,6 @@
       "+test=saturation",
       "+test=ties",
       "+test=framing",
-      "+test=queue",
       "+test=targets",
       "+test=core_reset",
       "+test=ring +seed=3 +verilator+rand+reset+2"

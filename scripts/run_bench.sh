@@ -30,7 +30,6 @@ top_runs=(
   "+test=saturation"
   "+test=ties"
   "+test=framing"
-  "+test=queue"
   "+test=targets"
   "+test=core_reset"
   "+test=ring +seed=3 +verilator+rand+reset+2"

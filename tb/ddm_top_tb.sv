@@ -197,9 +197,11 @@ module ddm_top_tb;
   always @(posedge clk_core) core_cycle <= core_cycle + 1;
   always @(posedge clk_ring) ring_cycle <= ring_cycle + 1;
 
+  // A run of several tests moves the limit on as each of them starts
   initial begin
     wait (clocks_on);
-    #(watchdog_ns);
+    while ($realtime < watchdog_ns)
+      #(watchdog_ns - $realtime);
     fail($sformatf("watchdog: test %s still running after %0.0f ns, waiting for %s, %s", test_name, watchdog_ns,
                    waiting_for, progress()));
     finish_bench();
@@ -2276,8 +2278,13 @@ module ddm_top_tb;
 
   task automatic test_queue();
     logic [9:0] ranges [2];
-    watchdog_ns = 1000000.0;
+    watchdog_ns = $realtime + 1000000.0;
     ranges = '{10'd7, 10'd999};
+
+    // The run's earlier test leaves the phase reader on, and its FRAME_COUNT
+    // reads would take the frame ends of these streams for its own
+    phase_reader_on = 1'b0;
+    wait (phase_reader_idle);
     power_up();
     load_case("workload");
     check_reset_values("after power-up");
@@ -3259,8 +3266,10 @@ module ddm_top_tb;
       "refactor":   test_refactor();
       "saturation": test_case("saturation", 0, 0);
       "ties":       test_case("ties", 40, 0);
-      "framing":    test_framing();
-      "queue":      test_queue();
+      "framing":    begin
+                      test_framing();
+                      test_queue();
+                    end
       "targets":    test_case("targets", 0, 40);
       "core_reset": test_core_reset();
       "ring":       test_ring();
