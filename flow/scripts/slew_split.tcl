@@ -14,7 +14,8 @@
 # that the session holds, so they run after read_spef.
 #
 # A twin of the driver (same master, inputs on the same nets) keeps the
-# loads' logic depth, so no path gets a stage longer. Drivers that are not
+# loads' logic depth, so no path gets a stage longer. A net of one load
+# gets a repeater at the midpoint instead. Drivers that are not
 # combinational standard cells (registers, clock gates, partitions, ports)
 # and clock nets are reported and left alone.
 
@@ -88,8 +89,9 @@ proc slew_split_is_register {master} {
 }
 
 # Splits the loads of each net in nets (names) between its driver and a
-# twin of the driver. Returns the number of twins added.
-proc slew_split {nets prefix} {
+# twin of the driver, or gives a net of one load a repeater. Returns the
+# number of cells added.
+proc slew_split {nets prefix {repeater_master BUFx4_ASAP7_75t_L}} {
   set block [ord::get_db_block]
   set added 0
   foreach name $nets {
@@ -133,8 +135,30 @@ proc slew_split {nets prefix} {
         incr outputs
       }
     }
-    if {$outputs != 1 || [llength $loads] < 2} {
+    if {$outputs != 1 || [llength $loads] == 0} {
       puts "slew_split: $name ([llength $loads] loads, [$master getName]) left alone"
+      continue
+    }
+
+    # A net of one load has nothing to share. Its slew comes from the wire
+    # (build G: a BUFx2 with 77 ps at its pin gave 321 ps over 108 um), so a
+    # repeater at the midpoint takes half the wire.
+    if {[llength $loads] == 1} {
+      set load [lindex $loads 0]
+      lassign [$inst getLocation] dx dy
+      lassign [[$load getInst] getLocation] lx ly
+      set repeater_name "${prefix}_$added"
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_master] $repeater_name]
+      set repeater_net [odb::dbNet_create $block "${prefix}_net_$added"]
+      [$repeater findITerm A] connect $net
+      [$repeater findITerm Y] connect $repeater_net
+      $load disconnect
+      $load connect $repeater_net
+      $repeater setLocation [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]
+      $repeater setPlacementStatus PLACED
+      puts [format "slew_split: %s (%s, 1 load) -> repeater %s at (%.1f, %.1f) um" $name [$master getName] \
+        $repeater_name [expr {($dx + $lx) / 2000.0}] [expr {($dy + $ly) / 2000.0}]]
+      incr added
       continue
     }
 
@@ -179,6 +203,42 @@ proc slew_split {nets prefix} {
       set moved  $first
       set centre [lindex $centres 0]
     }
+
+    # The twin's inputs join the driver's input nets, so it stands inside
+    # the box of their pins, at the point nearest that centre. Placed at the
+    # far loads instead, a twin stretched its input net from 99 to 197 um
+    # in build G and had 359 ps at its own input.
+    set box [list $dx $dy $dx $dy]
+    set first_net 1
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set in_net [$iterm getNet]
+      if {$in_net eq "NULL"} {
+        continue
+      }
+      set net_box [list $dx $dy $dx $dy]
+      foreach pin [$in_net getITerms] {
+        lassign [[$pin getInst] getLocation] px py
+        set net_box [list [expr {min([lindex $net_box 0], $px)}] [expr {min([lindex $net_box 1], $py)}] \
+                          [expr {max([lindex $net_box 2], $px)}] [expr {max([lindex $net_box 3], $py)}]]
+      }
+      if {$first_net} {
+        set box $net_box
+        set first_net 0
+      } else {
+        set box [list [expr {max([lindex $box 0], [lindex $net_box 0])}] \
+                      [expr {max([lindex $box 1], [lindex $net_box 1])}] \
+                      [expr {min([lindex $box 2], [lindex $net_box 2])}] \
+                      [expr {min([lindex $box 3], [lindex $net_box 3])}]]
+      }
+    }
+    if {[lindex $box 0] > [lindex $box 2] || [lindex $box 1] > [lindex $box 3]} {
+      set box [list $dx $dy $dx $dy]
+    }
+    set centre [list [expr {min(max([lindex $centre 0], [lindex $box 0]), [lindex $box 2])}] \
+                     [expr {min(max([lindex $centre 1], [lindex $box 1]), [lindex $box 3])}]]
 
     set twin_name "${prefix}_$added"
     set twin [odb::dbInst_create $block $master $twin_name]
