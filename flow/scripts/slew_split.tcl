@@ -88,6 +88,16 @@ proc slew_split_is_register {master} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]
 }
 
+# Where a pin is. A partition's origin can lie 100 um and more from its pin,
+# which put the first twins of build G far from their loads.
+proc slew_split_pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+
 # Splits the loads of each net in nets (names) between its driver and a
 # twin of the driver, or gives a net of one load a repeater. Returns the
 # number of cells added.
@@ -145,8 +155,8 @@ proc slew_split {nets prefix {repeater_master BUFx4_ASAP7_75t_L}} {
     # repeater at the midpoint takes half the wire.
     if {[llength $loads] == 1} {
       set load [lindex $loads 0]
-      lassign [$inst getLocation] dx dy
-      lassign [[$load getInst] getLocation] lx ly
+      lassign [slew_split_pin_xy $driver] dx dy
+      lassign [slew_split_pin_xy $load] lx ly
       set repeater_name "${prefix}_$added"
       set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $repeater_master] $repeater_name]
       set repeater_net [odb::dbNet_create $block "${prefix}_net_$added"]
@@ -168,7 +178,7 @@ proc slew_split {nets prefix {repeater_master BUFx4_ASAP7_75t_L}} {
     set ys {}
     set points {}
     foreach iterm $loads {
-      lassign [[$iterm getInst] getLocation] x y
+      lassign [slew_split_pin_xy $iterm] x y
       lappend xs $x
       lappend ys $y
       lappend points [list $x $y $iterm]
@@ -180,7 +190,7 @@ proc slew_split {nets prefix {repeater_master BUFx4_ASAP7_75t_L}} {
     set half [expr {[llength $points] / 2}]
     set first  [lrange $points 0 [expr {$half - 1}]]
     set second [lrange $points $half end]
-    lassign [$inst getLocation] dx dy
+    lassign [slew_split_pin_xy $driver] dx dy
     set centres {}
     foreach group [list $first $second] {
       set sx 0
@@ -220,7 +230,7 @@ proc slew_split {nets prefix {repeater_master BUFx4_ASAP7_75t_L}} {
       }
       set net_box [list $dx $dy $dx $dy]
       foreach pin [$in_net getITerms] {
-        lassign [[$pin getInst] getLocation] px py
+        lassign [slew_split_pin_xy $pin] px py
         set net_box [list [expr {min([lindex $net_box 0], $px)}] [expr {min([lindex $net_box 1], $py)}] \
                           [expr {max([lindex $net_box 2], $px)}] [expr {max([lindex $net_box 3], $py)}]]
       }
