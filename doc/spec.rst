@@ -1238,14 +1238,22 @@ of 0.81 to 1.19 (median 1.00, 99th percentile 1.14, over the 254 nets
 above 200 ps before and after; one scan-enable net went from 302.1 to
 332.9 ps). A net counts when a load is over 1/1.19 of its limit (a 16%
 margin, 268.8 ps) at either corner: its driver gets a twin, with the same
-master and its inputs on the same nets, placed at the centre of the half
-of the loads that lies farther from the driver, and that half moves to
-the twin. The loads keep their logic depth. Drivers that are registers,
-clock gates, partitions or ports, clock nets, and nets of one load are
-reported and left alone. On build E's routed top nine nets count: the
-phase accumulator's BUFx10, five scan-enable BUFx24 nets of 52 to 66
-loads, one BUFx6f of 3 loads, and two BUFx3 nets of one load each (272.5
-and 278.4 ps) that are left alone.
+master and its inputs on the same nets, and the half of the loads that
+lies farther from the driver moves to the twin. The loads keep their
+logic depth. The twin stands at the point of the box of its input nets'
+pins that is nearest the centre of its loads, so its input nets get no
+longer. A net of one load has nothing to share, and its slew comes from
+the wire, so it gets a BUFx4 repeater at the midpoint between driver and
+load. Drivers that are registers, clock gates, partitions or ports, and
+clock nets are reported and left alone.
+
+In build G (runs/12_queue_reset_shift.rst) 18 nets count: ten scan-enable
+and phase-accumulator buffers of 49 to 71 loads, three nets of 3 to 21
+loads, three nets of one load (BUFx2 and BUFx3 drivers) and two nets
+driven by partitions. The two placement rules come from the same build:
+a twin at its far loads' centre stretched the input net of a BUFx6f from
+99 to 197 um and read 359.1 ps at its own input, and a BUFx2 that drove
+one load 108 um away read 77 ps at its pin and 321.3 ps at the load.
 
 The partition's ECO is unchanged: its build has no load over the limit
 after the ECO, and a changed partition changes the views that every top

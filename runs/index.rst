@@ -300,6 +300,28 @@ the run stopped before global or detailed routing.
      - 0
      - 30,510 / 33,576
      - 3,991 / 4,671
+   * - 12 G queue rule and core-reset answer (ECO G2)
+     - both
+     - bf40504 (partition, empty folder), dd638b0 to cfb6b5c (top)
+     - GDS; ``ddm_rx`` SIGNOFF PASS (29 passed); ``ddm_top`` fails ``electrical`` (one pin at 346.1 ps); stopped in DRC
+     - +8.9 / +1.2 (flow, before the VT swap)
+     - --
+     - +12.1 / +8.7 (flow)
+     - 0
+     - 0
+     - 30,510 / --
+     - 3,991 / --
+   * - 12 H release 1.2
+     - both
+     - 99c65de, seeded from G
+     - GDS; ``ddm_rx`` SIGNOFF PASS (29 passed); ``ddm_top`` every check passed but DRC, still running at this record; flat ``func`` slow setup -14.9 ps
+     - +8.9 / +5.6 (sign-off)
+     - 0 / 0
+     - +12.1 / +4.5
+     - 0
+     - 0
+     - 30,510 / 34,850
+     - 3,991 / --
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
