@@ -199,7 +199,10 @@ calls after it. The ECO found the same 18 nets as in G: 11 twins,
    VT swap after: 47 cells swapped, 0 undone for hold; setup 3.9 ps (slow), hold 8.8 ps (fast)
 
    SIGNOFF PASS ddm_rx: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-   ddm_top: every check passed but drc, which was still running when this record was written
+   FAIL  record       16 of 18 items passed
+           fail cell_area_um2: 4754.8, recorded as 4656.1 (within 93.1)
+           fail wire_length_um: 4.2347e+05, recorded as 4.1361e+05 (within 8.27e+03)
+   SIGNOFF FAIL ddm_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
    FLAT func slow setup -14.9 ps, TNS -193.7 ps, hold 20.2 ps, untimed endpoints 0
    FLAT func fast setup 113.8 ps, TNS 0.0 ps, hold 8.7 ps, untimed endpoints 0
    FLAT shift slow setup 162.1 ps, TNS 0.0 ps, hold 20.2 ps, untimed endpoints 0
@@ -214,17 +217,28 @@ calls after it. The ECO found the same 18 nets as in G: 11 twins,
    PASS ddm_rx margins
    FAIL ddm_top margins                                        (117.5 / 61.2 ps against 80 / 60)
 
+The top's ``record`` check compares the main figures with
+``runs/signoff.csv``, which still held release 1.0's run 07; build H's
+cell area and wire length are 2.1% and 2.4% above them. Commit 76695d2
+writes build H's figures there, and the top's sign-off was started again
+on them; its result is not in this record. ``make signoff`` was stopped
+after the top's sign-off, because its own checks had already run on the
+same build (above).
+
 The top's sign-off passes setup at +5.6 ps (``cube_data[145]`` to
 ``u_cube_port/pin_data[145]``) and hold at +4.5 ps (``cube_range[8]``);
-release 1.1's build F had +9.7 and +2.0 ps. The partition's figures are
+release 1.1's build F had +9.7 and +2.0 ps. Port skew is 38.8, 36.6 and
+34.8 ps at SS, TT and FF, clock pin slew 58.0 ps at TT (limit 60 ps),
+the worst slew 300.1 ps, IR drop 1.55%, power 419.8 mW, and DRC has 0
+violations. The partition's figures are
 release 1.1's (setup +8.9 ps, hold +12.1 ps, 51.2 mW).
 
 Flat timing in ``shift`` now times every gated flip-flop and passes at
 both corners. In ``func`` at the slow corner it misses on the cube and
 record inputs. The flat session measures ``at_mean_arrival`` over every
 register of the flat netlist, the partitions' 15,272 included, and puts
-the reference at 517.7 ps, 20.5 ps later than the top's sign-off, which
-times the same path at +5.6 ps. The ports' budgets therefore lose 20.5 ps
+the reference at 517.7 ps at SS, where the top's sign-off counts the same
+path's input delay from 497.2 ps and passes it at +5.6 ps. The ports' budgets therefore lose 20.5 ps
 in the flat run. Build F passed it with +9.4 ps because its cube inputs
 had that much more slack; build H's ECO repaired them against the flow's
 reference only. This miss stands in ``signoff/pending`` (``flat_timing``)

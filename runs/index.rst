@@ -314,14 +314,14 @@ the run stopped before global or detailed routing.
    * - 12 H release 1.2
      - both
      - 99c65de, seeded from G
-     - GDS; ``ddm_rx`` SIGNOFF PASS (29 passed); ``ddm_top`` every check passed but DRC, still running at this record; flat ``func`` slow setup -14.9 ps
+     - GDS; ``ddm_rx`` SIGNOFF PASS (29 passed); ``ddm_top`` 29 of 30 passed (``record`` failed on release 1.0's recorded figures); flat ``func`` slow setup -14.9 ps
      - +8.9 / +5.6 (sign-off)
      - 0 / 0
      - +12.1 / +4.5
      - 0
      - 0
      - 30,510 / 34,850
-     - 3,991 / --
+     - 3,991 / 4,755
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.

@@ -11,22 +11,25 @@ with eight SRAMs each) under a shared top (`ddm_top`).
 
 ![Routed top: eight partitions in two rows along the spine](runs/ddm_top_final.png)
 
-**Status: the mended RTL is laid out, and signed off at the
-partition; the top's sign-off of build H had passed every check but DRC,
-which was still running, when this page was written.** Commit 99c65de
-mends three faults of release 1.1: a cube stream that stopped for good
-with a full cell queue, an ok answer with reset values for a ring access
-cut late by a core reset, and flat timing in `shift` mode that left every
-gated flip-flop untimed (runs/12_queue_reset_shift.rst). Its build H, a
-`make signoff` of that commit in a fresh clone, gives SIGNOFF PASS for
-`ddm_rx` (29 passed). Flat timing fails in `func` at the slow corner
-(-14.9 ps on the cube and record inputs) and passes in `shift` with
-every gated flip-flop timed. Every other own check passes except the
-capacitance correlation and the top's stage margins. All three misses
-stand in `signoff/pending` with their figures (*Open items*).
-`make handoff-check` and `signoff run --release` were not run on build
-H. The table below gives build H's figures unless its run says
-otherwise.
+**Status: the mended RTL is laid out and signed off at the partition;
+the top's sign-off of build H passed 29 of its 30 checks.** Commit
+99c65de mends three faults of release 1.1: a cube stream that stopped
+for good with a full cell queue, an ok answer with reset values for a
+ring access cut late by a core reset, and flat timing in `shift` mode
+that left every gated flip-flop untimed (runs/12_queue_reset_shift.rst).
+Its build H, a `make signoff` of that commit in a fresh clone, gives
+SIGNOFF PASS for `ddm_rx` (29 passed). `ddm_top` passed every check but
+`record`, whose figures were still release 1.0's (cell area 4,754.8
+against 4,656.1 um2, wire length 423,466 against 413,613 um); commit
+76695d2 records build H's figures, and the top's sign-off is being run
+again on them. Flat timing fails in `func` at the slow corner (-14.9 ps
+on the cube and record inputs) and passes in `shift` with every gated
+flip-flop timed. Every other own check passes except the capacitance
+correlation and the top's stage margins. All three misses stand in
+`signoff/pending` with their figures (*Open items*). `make
+handoff-check` and `signoff run --release` were not run on build H, so
+no release is declared on it. The table below gives build H's figures
+unless its run says otherwise.
 
 Build H's folder was seeded from build G (runs/12_queue_reset_shift.rst,
 12.4), which ran the partition from an empty folder and the top from
@@ -92,14 +95,14 @@ runs/12_queue_reset_shift.rst) unless its run says otherwise; release
 | Core clock, partition | 909 ps at SS, 0.63 V, 100 C, 5% OCV | setup +8.9 ps, hold +12.1 ps, extracted, both modes and corners (the partition of release 1.1) | H |
 | Core clock, top | as above | setup +5.6 ps (`cube_data[145]`), hold +4.5 ps (`cube_range[8]`), extracted, both modes and corners (release 1.1: +9.7 / +2.0 ps) | H |
 | Flat timing, top with eight partitions | met in every mode and corner | `func` slow setup -14.9 ps on the cube and record inputs, missed (see *Open items*); `func` hold +20.2 / +8.7 ps; `shift`, with every gated flip-flop now timed, setup +162.1 / +437.5 ps and hold +20.2 / +8.7 ps at the slow and fast corners (release 1.1: `func` setup +9.4 ps, `shift` leaving gated flip-flops untimed) | H, `scripts/flat_timing.sh` |
-| Port register skew | 45.5 ps | top within the limit (sign-off `clocks` passes, figure in the run record), 16.4 ps (`ddm_rx`) | H |
-| Clock pin slew | 60 ps at TT | within 60 ps (top), 18.5 ps (`ddm_rx`); sign-off `clocks` passes | H |
-| Slew | 320 ps | within 320 ps (top), 242.5 ps (`ddm_rx`, FF); sign-off `electrical` passes | H |
-| Static IR drop | 1% partition, 2% top | 0.69% (`ddm_rx`, fed at the top's M7 landings), within 2% (`ddm_top`, sign-off `ir` passes; 16 um bump pads at 50 um per rail; release 1.0: 1.09% / 0.87%) | H |
+| Port register skew | 45.5 ps | 38.8 / 36.6 / 34.8 ps at SS / TT / FF (top), 16.4 ps (`ddm_rx`) | H |
+| Clock pin slew | 60 ps at TT | 58.0 ps (top, `u_phase_acc/operand_b[8]`; release 1.1: 45.2 ps), 18.5 ps (`ddm_rx`); sign-off `clocks` passes | H |
+| Slew | 320 ps | worst 300.1 ps (top, SS, `scan_out_10_buffer/A`), 242.5 ps (`ddm_rx`, FF); sign-off `electrical` passes | H |
+| Static IR drop | 1% partition, 2% top | 0.69% (`ddm_rx`, fed at the top's M7 landings), 1.55% (`ddm_top`, 16 um bump pads at 50 um per rail; release 1.0: 1.09% / 0.87%) | H |
 | Throughput | 16,384 / LANES cycles per cell | 8,192 at LANES = 2 (`FIGURE cell_cycles 8192`) | `ddm_top_tb +test=workload` |
 | Cells | about 28,000 per partition, about 17,000 at the top (statement of work) | partition 29,083 synthesized, 30,510 placed; top 27,667 synthesized (specification 4.5 gives it by unit), 34,850 placed | H |
 | Die area | 12,400 um2 (`ddm_rx`), 127,600 um2 (`ddm_top`) | 12,249 um2 and 126,147 um2 | sign-off `die_area_um2` |
-| Power | -- | 51.2 mW per partition, sign-off `power` passes at the top (figure in the run record), typical corner, sustained workload | H |
+| Power | -- | 51.2 mW per partition, 419.8 mW for the block (sign-off `power_mw`), typical corner, sustained workload | H |
 | SLVT share | at most 35% per level | 0.06% (`ddm_rx`), 4.39% (`ddm_top`) | H, `scripts/check_vt_share.py` |
 | Hypothesis decision | at most 8 cycles | 7 cycles in every partition | H, `scripts/decision_latency.sh` |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26/30 and 14/20 | 11 of 11 (`ddm_rx_tb`), 16 of 16 (`ddm_top_tb`, 12 runs); coverage 100%; mutants `ddm_rx` 100% and 95% (control), `ddm_top` 96.7% and 85.0% | H, sign-off |
@@ -110,7 +113,7 @@ runs/12_queue_reset_shift.rst) unless its run says otherwise; release
 | Stage margins | each margin covers its stage's optimism | over the critical endpoints: `ddm_rx` passes (41.7, 9.1, 16.2 ps setup at placement, clock tree and global route; 9.3 and 4.9 ps hold at clock tree and global route); `ddm_top` needs 117.5 and 61.2 ps at placement and clock tree against 80 and 60 ps, missed; its global-route setup (49.0 ps of 50) and both hold margins (11.0 of 15, 6.7 of 10) hold | H, `scripts/margins.py` |
 | Pin channels | hold buffers only | pass (`ddm_rx`) | H, `scripts/check_floorplan.py --stage final` |
 | Hand-off set | the top's set times as at sign-off | not run on build H (release 1.1's build F: 36 figures within 0.01 ps) | F, `make handoff-check` |
-| DRC, LVS | clean | `ddm_rx` clean; the top's LVS clean, its DRC still running when this page was written | H, sign-off |
+| DRC, LVS | clean | clean at both levels (the top: 0 violations; 326,085 markers in rules that stock blocks break too are not judged) | H, sign-off |
 
 The cell counts are counted three ways. The statement of work's estimates
 and the synthesized counts are cells of each level's synthesized netlist.
@@ -220,6 +223,9 @@ specification fails on them:
 - The partition's ECO does not run the slew repair of specification 8.4:
   three of its loads stand at 321.2 to 321.4 ps before its ECO and under
   320 ps after it only because it routes them again.
+- The top's clock pin slew is 58.0 ps at TT against 60 ps
+  (`u_phase_acc/operand_b[8]`), where build F had 45.2 ps; the cause was
+  not looked into.
 - The top's IR drop rose from 1.09% to 1.55% (VDD) between release 1.0
   and release 1.1 on the same grid and bumps; the cause was not looked
   into.
