@@ -154,8 +154,10 @@ The test command is `make ci` (run by `.ci/run`). It runs the model's unit
 tests, the SRAM wrapper test, the four-state reset simulation, the
 decision-latency test, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the flow of `ddm_rx` through global placement with its
-constraint checks and a scan shift of its placed chains, synthesis of the
-top, and `signoff run --early` at both levels.
+constraint checks and a scan shift of its placed chains, the shift-mode
+case rule of the flat timing on a gated three-flop chain
+(`scripts/shift_case_check.tcl`), synthesis of the top, and
+`signoff run --early` at both levels.
 
 | Target | Result |
 |---|---|
