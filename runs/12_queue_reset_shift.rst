@@ -220,8 +220,15 @@ calls after it. The ECO found the same 18 nets as in G: 11 twins,
 The top's ``record`` check compares the main figures with
 ``runs/signoff.csv``, which still held release 1.0's run 07; build H's
 cell area and wire length are 2.1% and 2.4% above them. Commit 76695d2
-writes build H's figures there, and the top's sign-off was started again
-on them; its result is not in this record. ``make signoff`` was stopped
+writes build H's figures there, and the top's sign-off run again on the
+same build (``signoff run signoff/ddm_top.toml -j 8``, cores 7 to 14,
+18:40 to 19:24) passes:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ddm_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+ ``make signoff`` was stopped
 after the top's sign-off, because its own checks had already run on the
 same build (above).
 

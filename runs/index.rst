@@ -314,7 +314,7 @@ the run stopped before global or detailed routing.
    * - 12 H release 1.2
      - both
      - 99c65de, seeded from G
-     - GDS; ``ddm_rx`` SIGNOFF PASS (29 passed); ``ddm_top`` 29 of 30 passed (``record`` failed on release 1.0's recorded figures); flat ``func`` slow setup -14.9 ps
+     - GDS; SIGNOFF PASS at both levels (29 and 30 passed, the top's after ``runs/signoff.csv`` took build H's figures); flat ``func`` slow setup -14.9 ps
      - +8.9 / +5.6 (sign-off)
      - 0 / 0
      - +12.1 / +4.5

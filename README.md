@@ -11,25 +11,24 @@ with eight SRAMs each) under a shared top (`ddm_top`).
 
 ![Routed top: eight partitions in two rows along the spine](runs/ddm_top_final.png)
 
-**Status: the mended RTL is laid out and signed off at the partition;
-the top's sign-off of build H passed 29 of its 30 checks.** Commit
-99c65de mends three faults of release 1.1: a cube stream that stopped
-for good with a full cell queue, an ok answer with reset values for a
-ring access cut late by a core reset, and flat timing in `shift` mode
-that left every gated flip-flop untimed (runs/12_queue_reset_shift.rst).
-Its build H, a `make signoff` of that commit in a fresh clone, gives
-SIGNOFF PASS for `ddm_rx` (29 passed). `ddm_top` passed every check but
-`record`, whose figures were still release 1.0's (cell area 4,754.8
-against 4,656.1 um2, wire length 423,466 against 413,613 um); commit
-76695d2 records build H's figures, and the top's sign-off is being run
-again on them. Flat timing fails in `func` at the slow corner (-14.9 ps
-on the cube and record inputs) and passes in `shift` with every gated
-flip-flop timed. Every other own check passes except the capacitance
-correlation and the top's stage margins. All three misses stand in
-`signoff/pending` with their figures (*Open items*). `make
-handoff-check` and `signoff run --release` were not run on build H, so
-no release is declared on it. The table below gives build H's figures
-unless its run says otherwise.
+**Status: the mended RTL is signed off at both levels on build H; flat
+timing misses in `func` at the slow corner, so no release is declared on
+it.** Commit 99c65de mends three faults of release 1.1: a cube stream
+that stopped for good with a full cell queue, an ok answer with reset
+values for a ring access cut late by a core reset, and flat timing in
+`shift` mode that left every gated flip-flop untimed
+(runs/12_queue_reset_shift.rst). Its build H, a `make signoff` of that
+commit in a fresh clone, gives SIGNOFF PASS for `ddm_rx` (29 passed) and,
+once `runs/signoff.csv` carried build H's figures (commit 76695d2), for
+`ddm_top` (30 passed). Flat timing fails in `func` at the slow corner
+(-14.9 ps on the cube and record inputs) and passes in `shift` with every
+gated flip-flop timed. Every other own check passes except the
+capacitance correlation and the top's stage margins. All three misses
+stand in `signoff/pending` with their figures (*Open items*). `make
+handoff-check` and `signoff run --release` were not run on build H. The
+table below gives build H's figures unless its run says otherwise; the
+commits after 99c65de change only documents, records and
+`runs/signoff.csv`.
 
 Build H's folder was seeded from build G (runs/12_queue_reset_shift.rst,
 12.4), which ran the partition from an empty folder and the top from
