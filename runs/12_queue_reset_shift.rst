@@ -251,6 +251,18 @@ had that much more slack; build H's ECO repaired them against the flow's
 reference only. This miss stands in ``signoff/pending`` (``flat_timing``)
 and was not mended in this build.
 
+``make handoff-check CPUS=7-14 THREADS=8`` in build H's clone (19:25 to
+19:39, after the sign-off) wrote the hand-off views and timed the top's
+set in ``sta``:
+
+.. code-block:: text
+
+   hold from partitions       33.79 ps, sign-off     33.80 ps  ok
+   HANDOFF CHECK PASS (tolerance 0.5 ps)
+
+All 36 figures (two modes, three corners) agree with sign-off's within
+0.01 ps.
+
 The routed top of build H (``make runs/ddm_top_final.png`` in its clone,
 kept also as ``12_ddm_top_final_H.png``):
 
@@ -263,6 +275,6 @@ kept also as ``12_ddm_top_final_H.png``):
 * Capacitance correlation (61.7% at the top, 74.0% at the partition) and
   the top's stage margins (117.5 and 61.2 ps against 80 and 60 ps), as in
   release 1.1.
-* ``make handoff-check`` and ``signoff run --release`` were not run on
-  build H, and release 1.2 was not rebuilt from an empty build folder.
+* ``signoff run --release`` was not run on build H, and its commit was
+  not rebuilt from an empty build folder.
 * Both tests run at LANES = 2 only.

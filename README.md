@@ -25,7 +25,7 @@ once `runs/signoff.csv` carried build H's figures (commit 76695d2), for
 gated flip-flop timed. Every other own check passes except the
 capacitance correlation and the top's stage margins. All three misses
 stand in `signoff/pending` with their figures (*Open items*). `make
-handoff-check` and `signoff run --release` were not run on build H. The
+handoff-check` passes on build H; `signoff run --release` was not run. The
 table below gives build H's figures unless its run says otherwise; the
 commits after 99c65de change only documents, records and
 `runs/signoff.csv`.
@@ -111,7 +111,7 @@ runs/12_queue_reset_shift.rst) unless its run says otherwise; release
 | Correlation | 10% on 90% of nets; GRT WNS within its margin | capacitance 74.0% (`ddm_rx`), 61.7% (`ddm_top`), missed; WNS gap 9.8 ps (`ddm_rx`) and -39.5 ps (`ddm_top`, global route reads worse than extracted), no failing endpoint | H, `scripts/correlation.py` |
 | Stage margins | each margin covers its stage's optimism | over the critical endpoints: `ddm_rx` passes (41.7, 9.1, 16.2 ps setup at placement, clock tree and global route; 9.3 and 4.9 ps hold at clock tree and global route); `ddm_top` needs 117.5 and 61.2 ps at placement and clock tree against 80 and 60 ps, missed; its global-route setup (49.0 ps of 50) and both hold margins (11.0 of 15, 6.7 of 10) hold | H, `scripts/margins.py` |
 | Pin channels | hold buffers only | pass (`ddm_rx`) | H, `scripts/check_floorplan.py --stage final` |
-| Hand-off set | the top's set times as at sign-off | not run on build H (release 1.1's build F: 36 figures within 0.01 ps) | F, `make handoff-check` |
+| Hand-off set | the top's set times as at sign-off | 36 figures (two modes, three corners) within 0.01 ps of sign-off, against a 0.5 ps tolerance | H, `make handoff-check` |
 | DRC, LVS | clean | clean at both levels (the top: 0 violations; 326,085 markers in rules that stock blocks break too are not judged) | H, sign-off |
 
 The cell counts are counted three ways. The statement of work's estimates
