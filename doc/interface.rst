@@ -557,8 +557,8 @@ testbench run that shows each case (bench and plusargs).
        write ``CTRL`` after the stop
    * - any ring access while the core domain is in reset, or one whose
        access was cut by a core reset
-     - A core reset cuts an access when ``rst_core_n`` is sampled low at the
-       ``clk_ring`` edge of cycle 11 of its packet or earlier (the header is
+     - A core reset cuts an access when ``rst_core_n`` is low at one of the
+       ``clk_ring`` edges of cycles 8 to 11 of its packet (the header is
        cycle 0). The access is then answered reset, with the data bytes
        echoed, and nothing changes in the core domain after the reset. When
        ``rst_core_n`` falls after that edge, the access completes and is

@@ -582,8 +582,7 @@ the crossing.
      - 4 ``clk_ring`` cycles
 
 The first access after a reset may come in the first cycle after the reset
-ends. A ring request is answered normally once the core side has seen the end
-of its reset, and with the reset status before.
+ends. How it is answered is given in section 9.2.
 
 6. Floorplan
 ============
@@ -1372,8 +1371,9 @@ table says so.
        crossing sweeps; ``+test=core_reset``: registers written from the
        first ring cycle after each reset, and a cube beat held valid over
        the end of a reset
-     - answered reset until the ring side has seen the end of the reset
-       (at most 12 ring cycles), then answered normally; the beat is taken
+     - answered normally when ``rst_core_n`` rose before the ``clk_ring``
+       edge of cycle 8 of its packet, and with the reset status when it is
+       low at that edge (interface document, section 5.2); the beat is taken
        and dropped with its lead-in cell
    * - access in the first cycle after ``rst_ring_n`` ends
      - ``+test=ring``: a ``THRESHOLD`` write whose header is sampled at edge
