@@ -42,10 +42,12 @@ SUPPLY_COVER = {
 }
 
 # Stage margins in ps, setup then hold, for each level. The top's setup
-# margins of placement, clock tree and global route are the 99th
-# percentiles of their stages' optimism over the critical endpoints of
-# release 1.0's top (scripts/margins.py: 78.6, 59.9 and 47.9 ps,
-# specification 8.2), rounded up.
+# margins of placement and global route are the 99th percentiles of their
+# stages' optimism over the critical endpoints of release 1.0's top
+# (scripts/margins.py: 78.6 and 47.9 ps, specification 8.2), rounded up.
+# The clock-tree margin is the 94.9 ps that release 1.1's top needed there,
+# rounded up: with 60 ps, the phase accumulator's clear and enable paths
+# (82 ps of stage slack) were left to later stages, which lose 56 ps on them.
 MARGINS = {
     "ddm_rx": {
         "place":         (45, None),
@@ -56,7 +58,7 @@ MARGINS = {
     },
     "ddm_top": {
         "place":         (80, None),
-        "cts":           (60, 15),
+        "cts":           (95, 15),
         "global_route":  (50, 10),
         "detail_route":  (0, 6),
         "eco":           (0, 12),
