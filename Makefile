@@ -97,8 +97,8 @@ top-synth: $(TOP)/results/1_synth.v
 GCELL_ESTIMATE := flow/scripts/gcell_parasitics.tcl scripts/wire_dump.py scripts/gcell_spef.py \
                   scripts/wire_estimate.py scripts/correlation.py flow/tech/make_tech.py
 COMMON      := flow/scripts/common.tcl $(TECH)/settings.tcl $(TECH)/rc.tcl
-RX_SDC      := flow/sdc/ddm_rx_func.sdc flow/sdc/ddm_rx_shift.sdc
-TOP_SDC     := flow/sdc/ddm_top_func.sdc flow/sdc/ddm_top_shift.sdc
+RX_SDC      := flow/sdc/ddm_rx_func.sdc flow/sdc/ddm_rx_shift.sdc flow/sdc/port_reference.tcl
+TOP_SDC     := flow/sdc/ddm_top_func.sdc flow/sdc/ddm_top_shift.sdc flow/sdc/port_reference.tcl
 
 # One script in its own session: $(1) level, $(2) script, $(3) log name,
 # $(4) further settings. The output's end is shown when the run fails.

@@ -879,8 +879,8 @@ that cross columns). Hold at a boundary also needs the top register's own
 hold time, so the top's hold repair, which sees the partition's timing
 view, works on those paths after the tree and again after global routing.
 
-The port budgets count from the mean arrival of the top's registers, so
-the integration notes give that latency for each corner.
+The port budgets count from the clock arrival at the top's own registers
+(8.1), so the integration notes give their mean latency for each corner.
 
 ``clk_ring`` clocks about 290 registers at the ring node, next to its pin,
 and keeps the tree builder's own tree.
@@ -914,6 +914,19 @@ The cube stream leaves 909 - 590 - 27 = 292 ps inside the top for each of
 pin-to-flop and flop-to-pin. The record leaves 909 - 410 - 27 = 472 ps. The
 partition ports are budgeted at 50% of the period on each side, because each
 is registered at both ends and crosses at most one spine width.
+
+A level's port budgets count from the clock arrival at its own register
+nearest the mean arrival over its own registers, at the corner timed, so
+the partitions' registers are not counted at the top. Sign-off, the
+hand-off constraints, the timing views and flat timing load one corner and
+count from exactly that register. The flow's repair stages load the slow and
+the fast corner together, and a session holds one reference register for
+each clock. They count from the slow corner's register and move every -min
+port delay by the fast corner's difference to its own register, so setup at
+the slow corner and hold at the fast corner match sign-off. The register is
+chosen on the latencies of the moment the SDC is read, so every built stage
+reads it once its parasitics are set. Flat timing fails when one of its
+port delays counts from another register than the top's sign-off takes.
 
 8.2 Stage margins
 -----------------

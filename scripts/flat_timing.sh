@@ -10,6 +10,7 @@ out_dir=build/flat
 mkdir -p "$out_dir"
 cpus=${CPUS:-0-7}
 
+signoff_timing=${SIGNOFF_TIMING:-build/signoff/ddm_top/timing}
 for file in build/ddm_rx/final.v build/ddm_rx/final.spef build/ddm_top/final.v build/ddm_top/final.spef; do
   if [ ! -s "$file" ]; then
     echo "FLAT FAIL: missing $file"
@@ -30,7 +31,7 @@ fi
 for mode in func shift; do
   for corner in slow fast; do
     log=$out_dir/${mode}_$corner.log
-    if ! MODE=$mode CORNER=$corner OUT_DIR=$out_dir taskset -c "$cpus" \
+    if ! MODE=$mode CORNER=$corner OUT_DIR=$out_dir SIGNOFF_TIMING=$signoff_timing taskset -c "$cpus" \
          sta -no_splash -exit flow/scripts/flat_timing.tcl > "$log" 2>&1; then
       echo "FLAT FAIL: sta stopped in $mode $corner, see $log"
       failed=1
@@ -43,10 +44,10 @@ for mode in func shift; do
       continue
     fi
     echo "$line"
-    read -r setup hold untimed < <(echo "$line" \
-      | sed -E 's/.*setup (-?[0-9.]+) ps.*hold (-?[0-9.]+) ps, untimed endpoints ([0-9]+)$/\1 \2 \3/')
-    if ! awk -v s="$setup" -v h="$hold" -v u="$untimed" \
-         'BEGIN { exit !(s ~ /^-?[0-9.]+$/ && h ~ /^-?[0-9.]+$/ && u ~ /^[0-9]+$/ && s >= 0 && h >= 0 && u == 0) }'; then
+    read -r setup hold untimed mismatches < <(echo "$line" \
+      | sed -E 's/.*setup (-?[0-9.]+) ps.*hold (-?[0-9.]+) ps, untimed endpoints ([0-9]+), reference mismatches ([0-9]+) of [0-9]+$/\1 \2 \3 \4/')
+    if ! awk -v s="$setup" -v h="$hold" -v u="$untimed" -v m="$mismatches" \
+         'BEGIN { exit !(s ~ /^-?[0-9.]+$/ && h ~ /^-?[0-9.]+$/ && u ~ /^[0-9]+$/ && m ~ /^[0-9]+$/ && s >= 0 && h >= 0 && u == 0 && m == 0) }'; then
       failed=1
     fi
   done

@@ -48,9 +48,21 @@ set ideal [expr {$stage in {place extracted_ideal estimated_ideal}}]
 if {!$ideal} {
   set ::clock_tree_built 1
 }
-read_sdc $project_dir/flow/sdc/${level}_func.sdc
-if {!$ideal} {
-  set_propagated_clock [all_clocks]
+
+proc read_stage_sdc {} {
+  global project_dir level ideal
+  read_sdc $project_dir/flow/sdc/${level}_func.sdc
+  if {!$ideal} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+# As in the flow, a built stage reads the SDC once its parasitics are set,
+# because the port budgets count from a register chosen on the latencies of
+# that moment
+set sdc_after_parasitics [expr {!$ideal}]
+if {!$sdc_after_parasitics} {
+  read_stage_sdc
 }
 
 # ---------------------------------------------------------------------------
@@ -92,6 +104,24 @@ switch $stage {
   }
   default {
     error "unknown stage $stage"
+  }
+}
+
+# The SDC's port loads are timed wrongly until the parasitics are set again
+if {$sdc_after_parasitics} {
+  read_stage_sdc
+  switch $stage {
+    global_route {
+      estimate_global_parasitics $out_dir/gcell
+    }
+    extracted {
+      foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/rcx.spef
+      }
+    }
+    default {
+      estimate_parasitics -placement
+    }
   }
 }
 

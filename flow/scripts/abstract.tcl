@@ -20,9 +20,11 @@ if {$level eq "ddm_top"} {
   }
 }
 read_db $build_dir/final.odb
+read_spef $build_dir/final.spef
 
 # The SDC leaves out its port drivers for this, because write_timing_model
-# would fold the driver's delay into every arc of the view
+# would fold the driver's delay into every arc of the view. It is read once
+# the parasitics are set, as in every built stage (common.tcl).
 set ::timing_model_views 1
 set ::clock_tree_built   1
 read_sdc $project_dir/flow/sdc/${level}_func.sdc

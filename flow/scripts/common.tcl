@@ -95,20 +95,28 @@ proc release_clock_gates {} {
   set_case_analysis 1 [get_pins -of_objects $flops -filter "lib_pin_name == SE"]
 }
 
-# Once the tree is built, the SDC is read with clocks propagated, so that
-# the port budgets follow the mean clock arrival. Flow sessions leave scan_en
-# free, so that shift paths get hold repair together with the functional
-# ones.
-proc load_built_stage {odb {corners {slow fast}}} {
-  global project_dir level tech_dir dont_use
+proc load_built_stage {odb} {
+  global level tech_dir dont_use
   read_corner_views
   read_db $odb
   set_dont_use $dont_use(place)
+  source $tech_dir/rc.tcl
+}
+
+# Once the tree is built, the SDC is read with clocks propagated, so that
+# the port budgets follow the mean clock arrival. Flow sessions leave scan_en
+# free, so that shift paths get hold repair together with the functional
+# ones. The budgets count from a register chosen on the latencies of the
+# moment the SDC is read (port_reference.tcl), so a stage reads it once its
+# parasitics are set. REFRESH sets them again, because the SDC's port loads
+# are timed wrongly until they are.
+proc read_built_sdc {{refresh {}}} {
+  global project_dir level
   set ::clock_tree_built 1
   read_sdc $project_dir/flow/sdc/${level}_func.sdc
   set_propagated_clock [all_clocks]
   unset_case_analysis [get_ports scan_en]
-  source $tech_dir/rc.tcl
+  uplevel #0 $refresh
 }
 
 # ---------------------------------------------------------------------------

@@ -120,11 +120,8 @@ if {$level eq "ddm_rx"} {
 # Repair against the built tree
 # ---------------------------------------------------------------------------
 
-set ::clock_tree_built 1
-read_sdc $project_dir/flow/sdc/${level}_func.sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+read_built_sdc {estimate_parasitics -placement}
 
 report_clock_skew
 report_clock_latency -include_internal_latency

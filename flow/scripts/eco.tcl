@@ -81,6 +81,11 @@ proc net_pins {} {
 
 define_process_corner -ext_model_index 0 X
 extract_corners 5_3_eco_before
+read_built_sdc {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco_before.spef
+  }
+}
 report_corners before
 
 set cells_before [cell_states]

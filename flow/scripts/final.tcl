@@ -11,6 +11,11 @@ load_built_stage $build_dir/5_3_eco.odb
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_3_eco_after.spef
 }
+read_built_sdc {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_3_eco_after.spef
+  }
+}
 source [file join [file dirname [info script]] vt_swap.tcl]
 
 # Plain fillers only: decap cells placed after routing can break spacing to

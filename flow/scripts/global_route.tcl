@@ -12,6 +12,7 @@ source [file join [file dirname [info script]] route_settings.tcl]
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 estimate_global_parasitics $build_dir/gcell
+read_built_sdc {estimate_global_parasitics $build_dir/gcell}
 report_stage_timing 5_1_grt_before_repair
 
 # ---------------------------------------------------------------------------

@@ -20,5 +20,6 @@ optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
+read_built_sdc {estimate_parasitics -placement}
 report_stage_timing 4_cts
 save_stage 4_cts

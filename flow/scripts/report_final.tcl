@@ -6,7 +6,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_built_stage $build_dir/final.odb
-set_case_analysis 0 [get_ports scan_en]
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -14,6 +13,12 @@ write_spef $build_dir/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final.spef
 }
+read_built_sdc {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/final.spef
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
 
 report_stage_timing final_func
 report_worst_slack -max

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] port_reference.tcl]
 
 # ---------------------------------------------------------------------------
 # Clock
@@ -49,42 +50,42 @@ set_load 4 [all_outputs]
 # clk_core ports, half the period on each side
 # ---------------------------------------------------------------------------
 
-set outside [at_mean_arrival clk_core]
+set outside [port_reference clk_core]
 set budget  [expr {0.5 * $period}]
 
 # Reset
-set_input_delay  {*}$outside -max $budget [get_ports rst_n]
-set_input_delay  {*}$outside -min 0       [get_ports rst_n]
+set_input_delay  {*}$outside -max $budget                       [get_ports rst_n]
+set_input_delay  {*}$outside -min [min_input_delay clk_core 0]  [get_ports rst_n]
 
 # Samples
-set_input_delay  {*}$outside -max $budget [get_ports smp_*]
-set_input_delay  {*}$outside -min 0       [get_ports smp_*]
+set_input_delay  {*}$outside -max $budget                       [get_ports smp_*]
+set_input_delay  {*}$outside -min [min_input_delay clk_core 0]  [get_ports smp_*]
 
 # Sequencing
-set_input_delay  {*}$outside -max $budget [get_ports go_*]
-set_input_delay  {*}$outside -min 0       [get_ports go_*]
-set_output_delay {*}$outside -max $budget [get_ports eng_idle]
-set_output_delay {*}$outside -min 0       [get_ports eng_idle]
+set_input_delay  {*}$outside -max $budget                       [get_ports go_*]
+set_input_delay  {*}$outside -min [min_input_delay clk_core 0]  [get_ports go_*]
+set_output_delay {*}$outside -max $budget                       [get_ports eng_idle]
+set_output_delay {*}$outside -min [min_output_delay clk_core 0] [get_ports eng_idle]
 
 # Energy
-set_output_delay {*}$outside -max $budget [get_ports nrg_*]
-set_output_delay {*}$outside -min 0       [get_ports nrg_*]
+set_output_delay {*}$outside -max $budget                       [get_ports nrg_*]
+set_output_delay {*}$outside -min [min_output_delay clk_core 0] [get_ports nrg_*]
 
 # Decision
-set_input_delay  {*}$outside -max $budget [get_ports sel_*]
-set_input_delay  {*}$outside -min 0       [get_ports sel_*]
+set_input_delay  {*}$outside -max $budget                       [get_ports sel_*]
+set_input_delay  {*}$outside -min [min_input_delay clk_core 0]  [get_ports sel_*]
 
 # Readout
-set_input_delay  {*}$outside -max $budget [get_ports {chn_req chn_bank}]
-set_input_delay  {*}$outside -min 0       [get_ports {chn_req chn_bank}]
-set_output_delay {*}$outside -max $budget [get_ports {chn_valid chn_data*}]
-set_output_delay {*}$outside -min 0       [get_ports {chn_valid chn_data*}]
+set_input_delay  {*}$outside -max $budget                       [get_ports {chn_req chn_bank}]
+set_input_delay  {*}$outside -min [min_input_delay clk_core 0]  [get_ports {chn_req chn_bank}]
+set_output_delay {*}$outside -max $budget                       [get_ports {chn_valid chn_data*}]
+set_output_delay {*}$outside -min [min_output_delay clk_core 0] [get_ports {chn_valid chn_data*}]
 
 # Register bus
-set_input_delay  {*}$outside -max $budget [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_input_delay  {*}$outside -min 0       [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
-set_output_delay {*}$outside -max $budget [get_ports {reg_ack reg_err reg_rdata*}]
-set_output_delay {*}$outside -min 0       [get_ports {reg_ack reg_err reg_rdata*}]
+set_input_delay  {*}$outside -max $budget                       [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_input_delay  {*}$outside -min [min_input_delay clk_core 0]  [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
+set_output_delay {*}$outside -max $budget                       [get_ports {reg_ack reg_err reg_rdata*}]
+set_output_delay {*}$outside -min [min_output_delay clk_core 0] [get_ports {reg_ack reg_err reg_rdata*}]
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -92,7 +93,7 @@ set_output_delay {*}$outside -min 0       [get_ports {reg_ack reg_err reg_rdata*
 
 # Scan data is not captured while scan_en is low and the chains are timed
 # in shift mode, so the scan ports only take the partition budget here
-set_input_delay  {*}$outside -max $budget [get_ports scan_in*]
-set_input_delay  {*}$outside -min 0       [get_ports scan_in*]
-set_output_delay {*}$outside -max $budget [get_ports scan_out*]
-set_output_delay {*}$outside -min 0       [get_ports scan_out*]
+set_input_delay  {*}$outside -max $budget                       [get_ports scan_in*]
+set_input_delay  {*}$outside -min [min_input_delay clk_core 0]  [get_ports scan_in*]
+set_output_delay {*}$outside -max $budget                       [get_ports scan_out*]
+set_output_delay {*}$outside -min [min_output_delay clk_core 0] [get_ports scan_out*]

@@ -4,6 +4,7 @@
 # ---------------------------------------------------------------------------
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] port_reference.tcl]
 
 # ---------------------------------------------------------------------------
 # Clocks
@@ -47,31 +48,31 @@ set_load 4 [all_outputs]
 # clk_core ports
 # ---------------------------------------------------------------------------
 
-set core [at_mean_arrival clk_core]
+set core [port_reference clk_core]
 
 # Cube stream, 590 ps outside
-set_input_delay  {*}$core -max 590 [get_ports {cube_valid cube_data* cube_range*}]
-set_input_delay  {*}$core -min 0   [get_ports {cube_valid cube_data* cube_range*}]
-set_output_delay {*}$core -max 590 [get_ports cube_ready]
-set_output_delay {*}$core -min 0   [get_ports cube_ready]
+set_input_delay  {*}$core -max 590                           [get_ports {cube_valid cube_data* cube_range*}]
+set_input_delay  {*}$core -min [min_input_delay clk_core 0]  [get_ports {cube_valid cube_data* cube_range*}]
+set_output_delay {*}$core -max 590                           [get_ports cube_ready]
+set_output_delay {*}$core -min [min_output_delay clk_core 0] [get_ports cube_ready]
 
 # Record stream, 410 ps outside
-set_input_delay  {*}$core -max 410 [get_ports rec_ready]
-set_input_delay  {*}$core -min 0   [get_ports rec_ready]
-set_output_delay {*}$core -max 410 [get_ports {rec_valid rec_data* rec_hyp* rec_energy* rec_range* rec_first rec_last}]
-set_output_delay {*}$core -min 0   [get_ports {rec_valid rec_data* rec_hyp* rec_energy* rec_range* rec_first rec_last}]
+set_input_delay  {*}$core -max 410                           [get_ports rec_ready]
+set_input_delay  {*}$core -min [min_input_delay clk_core 0]  [get_ports rec_ready]
+set_output_delay {*}$core -max 410                           [get_ports {rec_valid rec_data* rec_hyp* rec_energy* rec_range* rec_first rec_last}]
+set_output_delay {*}$core -min [min_output_delay clk_core 0] [get_ports {rec_valid rec_data* rec_hyp* rec_energy* rec_range* rec_first rec_last}]
 
 # ---------------------------------------------------------------------------
 # clk_ring ports
 # ---------------------------------------------------------------------------
 
-set ring [at_mean_arrival clk_ring]
+set ring [port_reference clk_ring]
 
 # Register ring, 4 ns outside
-set_input_delay  {*}$ring -max 4000 [get_ports {ring_in_valid ring_in_data*}]
-set_input_delay  {*}$ring -min 0    [get_ports {ring_in_valid ring_in_data*}]
-set_output_delay {*}$ring -max 4000 [get_ports {ring_out_valid ring_out_data*}]
-set_output_delay {*}$ring -min 0    [get_ports {ring_out_valid ring_out_data*}]
+set_input_delay  {*}$ring -max 4000                          [get_ports {ring_in_valid ring_in_data*}]
+set_input_delay  {*}$ring -min [min_input_delay clk_ring 0]  [get_ports {ring_in_valid ring_in_data*}]
+set_output_delay {*}$ring -max 4000                          [get_ports {ring_out_valid ring_out_data*}]
+set_output_delay {*}$ring -min [min_output_delay clk_ring 0] [get_ports {ring_out_valid ring_out_data*}]
 
 # ---------------------------------------------------------------------------
 # Asynchronous resets
@@ -113,11 +114,11 @@ for {set chain 0} {$chain < 39} {incr chain} {
   lappend core_scan_in  [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay  {*}$core -max 100 $core_scan_in
-set_input_delay  {*}$core -min 0   $core_scan_in
-set_output_delay {*}$core -max 100 $core_scan_out
-set_output_delay {*}$core -min 0   $core_scan_out
-set_input_delay  {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_in[39]}]
-set_input_delay  {*}$ring -min 0                           [get_ports {scan_in[39]}]
-set_output_delay {*}$ring -max [expr {0.5 * $ring_period}] [get_ports {scan_out[39]}]
-set_output_delay {*}$ring -min 0                           [get_ports {scan_out[39]}]
+set_input_delay  {*}$core -max 100                           $core_scan_in
+set_input_delay  {*}$core -min [min_input_delay clk_core 0]  $core_scan_in
+set_output_delay {*}$core -max 100                           $core_scan_out
+set_output_delay {*}$core -min [min_output_delay clk_core 0] $core_scan_out
+set_input_delay  {*}$ring -max [expr {0.5 * $ring_period}]   [get_ports {scan_in[39]}]
+set_input_delay  {*}$ring -min [min_input_delay clk_ring 0]  [get_ports {scan_in[39]}]
+set_output_delay {*}$ring -max [expr {0.5 * $ring_period}]   [get_ports {scan_out[39]}]
+set_output_delay {*}$ring -min [min_output_delay clk_ring 0] [get_ports {scan_out[39]}]
