@@ -329,13 +329,16 @@ top-final: $(TOP)/final.gds $(TOP)/reports/final_func.rpt
 # Every level to GDS, then the sign-off command and the project's own
 # checks. Each step runs even when an earlier one fails, and the target
 # fails at the end if any did.
+# SIGNOFF_ARGS=--record writes a changed layout's figures to
+# runs/signoff.csv, for the check record.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: rx-final rx-abstract top-final
 	@status=0; \
-	signoff run signoff/ddm_rx.toml  -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/ddm_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ddm_rx.toml  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/ddm_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	scripts/flat_timing.sh || status=1; \
 	scripts/scan_shift.sh ddm_rx || status=1; \
 	SCAN_SIMULATOR=verilator scripts/scan_shift.sh ddm_top || status=1; \
