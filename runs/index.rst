@@ -322,6 +322,17 @@ the run stopped before global or detailed routing.
      - 0
      - 30,510 / 34,850
      - 3,991 / 4,755
+   * - 13 I port reference, clock-tree margin
+     - both
+     - 0176b6f, seeded from H (synthesis kept)
+     - GDS; SIGNOFF PASS at both levels (28 and 29 passed, ``record`` written by ``--record``); flat timing passes
+     - +26.1 / +3.4 (sign-off)
+     - 0 / 0
+     - +8.9 / +10.5
+     - 0
+     - 0
+     - 30,482 / 34,875
+     - 3,989 / 4,769
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
@@ -355,3 +366,7 @@ Records:
 * ``11_release_1_1.rst``: the cause of build E's slew miss, the top ECO's
   slew repair on extracted parasitics, and build F, the release 1.1 build,
   with its hand-off check and release runs.
+* ``12_queue_reset_shift.rst``: the queue stall, the core-reset answer and
+  flat shift timing, with builds G and H.
+* ``13_port_reference.rst``: the port budgets' reference register in every
+  session, the top's clock-tree margin, and build I.
