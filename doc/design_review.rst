@@ -245,6 +245,8 @@ failing case, its severity, the fix, and the run that covers it.
        which is not stated for integration. Counted from the pin, the cube
        ready path would miss.
      - low
-     - 7.3 says so, and the integration notes give the latency for each
-       corner.
-     - ``doc/integration.rst``
+     - 8.1 gives the reference register of every session that times the
+       ports, and the integration notes give the latency for each corner.
+       Flat timing fails when a port delay counts from another register
+       than the top's sign-off takes.
+     - ``doc/integration.rst``, reference check of ``scripts/flat_timing.sh``

@@ -948,7 +948,7 @@ hierarchy and the partition alone. The margins are given for each level.
      - --
    * - clock tree
      - 30 ps
-     - 60 ps
+     - 95 ps
      - 15 ps
    * - global route
      - 20 ps
@@ -988,8 +988,8 @@ of the stage's assumptions. On release 1.0's build (runs/09_margins_wires.rst,
 9.4 and 9.5), the partition's critical endpoints need 41.7, 6.9 and 7.2 ps
 at placement, clock tree and global route, within its margins, and the
 top's need 78.6, 59.9 and 47.9 ps (the last with the gcell estimate of
-8.3). The top's margins above are those figures rounded up. They do not
-cover a build made with them: on the top of trial T2, routed with them,
+8.3). The top's placement and global-route margins above are those
+figures rounded up. They do not cover a build made with them: on the top of trial T2, routed with them,
 the critical endpoints need 109.6, 108.7 and 51.2 ps, because a higher
 margin moves the critical set to endpoints that the stage repaired harder
 and that later stages change more. The top's margins therefore miss the
@@ -1003,6 +1003,14 @@ tree the wire part dominates (99th percentile 96.2 ps over every
 endpoint): the placement estimate cannot see the detours and layers of
 the long spine and channel nets. Hold needs 13.3 and 7.0 ps at the top,
 within 15 and 10 ps.
+
+The top's clock-tree margin is 95 ps, the 94.9 ps that build F needed
+there, rounded up. With 60 ps, the phase accumulator's clear and enable
+paths from ``u_framer/frame_end`` had 82 ps of slack after the tree in
+build H, so no stage repaired them, and they lost 56 ps after it. Their
+placement optimism (108 to 118 ps, mostly the wire estimate and the
+derate on the unshared tree) set the top's placement figure there
+(runs/13_port_reference.rst, 13.3).
 
 The partition's timing views give its internal clock latency as clock
 tree path arcs, which apply only to a propagated clock, so with ideal
