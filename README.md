@@ -12,8 +12,9 @@ with eight SRAMs each) under a shared top (`ddm_top`).
 ![Routed top: eight partitions in two rows along the spine](runs/ddm_top_final.png)
 
 **Status: build I (commit 0176b6f) is signed off at both levels, and flat
-timing passes in every mode and corner, but the capacitance correlation
-and the top's stage margins still miss, so no release is declared on it.**
+timing passes in every mode and corner. The capacitance correlation and
+the top's stage margins still miss. No release is declared on build I,
+because `signoff run --release` was not run on it.**
 Commit df1de14 gives the port budgets one reference register in every
 session that times them, and 6e5aedd raises the top's clock-tree setup
 margin (runs/13_port_reference.rst). Build I, a `make signoff
@@ -23,7 +24,7 @@ for `ddm_rx` (28 passed) and `ddm_top` (29 passed). The check `record` is
 not applicable in a run with `--record`, which wrote build I's figures to
 `runs/signoff.csv`. Every own check passes except the two misses, which
 stand in `signoff/pending` with their figures (*Open items*). `make
-handoff-check` passes on build I; `signoff run --release` was not run.
+handoff-check` passes on build I.
 The table below gives build I's figures unless its run says otherwise;
 the commits after 0176b6f change only documents, records, `runs/` and
 `signoff/pending`.
