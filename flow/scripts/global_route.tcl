@@ -9,6 +9,11 @@ source [file join [file dirname [info script]] gcell_parasitics.tcl]
 load_built_stage $build_dir/4_cts.odb
 source [file join [file dirname [info script]] route_settings.tcl]
 
+# The router takes its clock nets from the SDC's clocks and routes those
+# between tree buffers on the clock layers; with no clock defined it routes
+# them as signal nets, down to M2. The SDC is therefore read before the
+# first route, and again once the parasitics are set (read_built_sdc).
+read_built_sdc
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
 estimate_global_parasitics $build_dir/gcell
