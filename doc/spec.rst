@@ -1212,21 +1212,43 @@ route stays in one gcell keep the per-layer value. The router's own stored
 usage is not used, because it counts blocked tracks as used: on the
 partition's M5 it is 35 times the wire that the guides hold.
 
-U = 3.0 and K = 0.797 were fitted on the partition's run G alone: U as the
-value that keeps the most nets within 10%, K as the median ratio of
-OpenRCX to the sum. The wires pack into bundles, so a net's neighbours lie
-closer than the mean gcell share suggests, and U > 1 stands for that. On
-the partition the estimate keeps 75.6% of nets within 10% (59.1% with the
-per-layer values). Judged on the top's run 07 routes, on which nothing
-was fitted, it keeps 62.4% (49.5%), with a median deviation of +2.2%. It
-gains on every layer and length class at the top; it is weakest on
-two-pin nets (56%) and on M5 (51%). Its largest deviations are two-pin
-nets read about twice too high: at the partition nets over the memories,
+Each level has its own U and K, U as the value that keeps the most nets
+within 10% and K as the median ratio of OpenRCX to the sum:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - U
+     - K
+     - Fitted on
+   * - ``ddm_rx``
+     - 3.0
+     - 0.797
+     - the partition's routes of run G
+   * - ``ddm_top``
+     - 2.0
+     - 0.860
+     - the top's routes of build H
+
+The wires pack into bundles, so a net's neighbours lie closer than the
+mean gcell share suggests, and U > 1 stands for that. On the partition the
+estimate keeps 75.6% of nets within 10% (59.1% with the per-layer values).
+With the partition's U and K, the top's run 07 routes kept 62.4% (49.5%),
+with a median deviation of +2.2%. Re-estimated by ``scripts/correlation.py``
+on stored routes, the top's own U and K keep 65.3% of build H's nets
+(61.7% with the partition's values; median deviation +0.0% against
++2.0%) and 64.7% of build I's, on which nothing was fitted (60.6%;
++0.5% against +2.6%). On run 07, with the partition's values, it gained
+on every layer and length class at the top, and was weakest on two-pin
+nets (56%) and on M5 (51%). Its largest deviations are two-pin nets read
+about twice too high: at the partition nets over the memories,
 at the top port and scan nets (``scan_in_*_buffered``, ``reg_rdata``,
 ``rec_data``), whose extracted capacitance per micron is that of an
 isolated wire (about 0.09 fF/um) where their gcells' shares predict
-0.2 fF/um. At the top, 1,136 nets are read more than 10% high and 546 more
-than 10% low. In the flow,
+0.2 fF/um. At the top of run 07, 1,136 nets were read more than 10% high
+and 546 more than 10% low; on build I's routes with the top's own values,
+988 and 612. In the flow,
 on the partition built with it (build R1), the stage's own estimate keeps
 74.0% of nets within 10%, with a median deviation of -0.2%. The fourth
 attempt therefore misses the 90% target too (runs/09_margins_wires.rst,

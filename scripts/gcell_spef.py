@@ -15,9 +15,10 @@
 # c is the capacitance per micron of a minimum-width wire on the layer, from
 # the OpenRCX tables, at the routing share of that gcell: the tracks that
 # the other nets' global routes take there times U, plus the supply metal.
-# K and U are fitted on the partition's routes (run G) and held against the
-# top's (specification 8.3). Nets whose global route is one gcell keep the
-# per-layer estimate. Resistances are unchanged.
+# Each level has its own U and K (specification 8.3): the partition's are
+# fitted on its routes of run G, the top's on its routes of build H. Nets
+# whose global route is one gcell keep the per-layer estimate. Resistances
+# are unchanged.
 
 import argparse
 import os
@@ -26,8 +27,11 @@ import sys
 
 from wire_estimate import Dump, GcellModel, RCX_RULES, guide_segments
 
-USAGE_SCALE = 3.0
-CAP_SCALE   = 0.797
+# level: (U, K)
+SCALES = {
+    "ddm_rx":  (3.0, 0.797),
+    "ddm_top": (2.0, 0.860),
+}
 
 
 def gcell_totals(dump_path, rules, usage_scale, cap_scale):
@@ -84,14 +88,20 @@ def main():
     parser.add_argument("--spef", required=True, help="SPEF of estimate_parasitics -global_routing")
     parser.add_argument("--out", required=True)
     parser.add_argument("--rules", default=RCX_RULES)
-    parser.add_argument("--usage-scale", type=float, default=USAGE_SCALE)
-    parser.add_argument("--cap-scale", type=float, default=CAP_SCALE)
+    parser.add_argument("--level", required=True, choices=sorted(SCALES))
+    parser.add_argument("--usage-scale", type=float, help="U (default: the level's)")
+    parser.add_argument("--cap-scale", type=float, help="K (default: the level's)")
     args = parser.parse_args()
+    usage_scale, cap_scale = SCALES[args.level]
+    if args.usage_scale is not None:
+        usage_scale = args.usage_scale
+    if args.cap_scale is not None:
+        cap_scale = args.cap_scale
     for path in (args.dump, args.spef, args.rules):
         if not os.path.exists(path):
             print("gcell_spef: %s does not exist" % path)
             return 1
-    totals = gcell_totals(args.dump, args.rules, args.usage_scale, args.cap_scale)
+    totals = gcell_totals(args.dump, args.rules, usage_scale, cap_scale)
     if not totals:
         print("gcell_spef: no net with a global route in %s" % args.dump)
         return 1
@@ -99,7 +109,8 @@ def main():
     if scaled == 0:
         print("gcell_spef: no net of %s matched the dump" % args.spef)
         return 1
-    print("gcell_spef: %d nets set to the gcell estimate, %d kept (one gcell or no route)" % (scaled, kept))
+    print("gcell_spef: U %.3f, K %.3f: %d nets set to the gcell estimate, %d kept (one gcell or no route)" %
+          (usage_scale, cap_scale, scaled, kept))
     return 0
 
 

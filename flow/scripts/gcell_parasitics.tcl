@@ -9,7 +9,7 @@
 # capacitance to the gcell estimate; and the SPEF is read back. Nets that a
 # later repair changes get the per-layer estimate again until the next call.
 proc estimate_global_parasitics {work} {
-  global project_dir
+  global project_dir level
   file mkdir $work
   file delete -force {*}[glob -nocomplain $work/*]
   estimate_parasitics -global_routing -spef_file $work/layer.spef
@@ -25,7 +25,7 @@ proc estimate_global_parasitics {work} {
   }
   foreach file $files {
     set name [file rootname [file tail $file]]
-    exec python3 $project_dir/scripts/gcell_spef.py --dump $work/routes.dump \
+    exec python3 $project_dir/scripts/gcell_spef.py --level $level --dump $work/routes.dump \
       --spef $file --out $work/gcell_$name.spef >& $work/spef_$name.log
     if {$name eq "layer"} {
       read_spef $work/gcell_$name.spef
