@@ -1002,7 +1002,13 @@ not. At its clock
 tree the wire part dominates (99th percentile 96.2 ps over every
 endpoint): the placement estimate cannot see the detours and layers of
 the long spine and channel nets. Hold needs 13.3 and 7.0 ps at the top,
-within 15 and 10 ps.
+within 15 and 10 ps. In build J (runs/14_clock_routes.rst, 14.4), whose global route
+sees the clock nets and whose top has its own gcell estimate (8.3), the
+top's critical endpoints need 140.8, 130.7 and 92.3 ps of setup and 12.3
+and 9.1 ps of hold: the global-route stage read the phase accumulator's
+clear tree faster than before and left it unrepaired, and the post-route
+ECO's hold repair put five buffers on the ``rec_ready`` path that the
+record port's output-beat enables share.
 
 The top's clock-tree margin is 95 ps, the 94.9 ps that build F needed
 there, rounded up. With 60 ps, the phase accumulator's clear and enable

@@ -311,7 +311,7 @@ the run stopped before global or detailed routing.
      - 0
      - 30,510 / --
      - 3,991 / --
-   * - 12 H release 1.2
+   * - 12 H queue rule, core-reset answer, flat shift
      - both
      - 99c65de, seeded from G
      - GDS; SIGNOFF PASS at both levels (29 and 30 passed, the top's after ``runs/signoff.csv`` took build H's figures); flat ``func`` slow setup -14.9 ps
@@ -333,6 +333,17 @@ the run stopped before global or detailed routing.
      - 0
      - 30,482 / 34,875
      - 3,989 / 4,769
+   * - 14 J clock nets at global route, the top's gcell estimate
+     - both
+     - 4354b3a, seeded from I (partition layout unchanged)
+     - GDS; SIGNOFF PASS at both levels (28 and 29 passed, ``record`` written by ``--record``); flat timing passes
+     - +26.1 / +3.0 (sign-off)
+     - 0 / 0
+     - +8.9 / +9.3
+     - 0
+     - 0
+     - 30,482 / 34,678
+     - 3,989 / 4,750
 
 From run 04 on, timing is the sign-off's: extracted parasitics, clocks
 propagated, worst over both modes and all corners.
@@ -370,3 +381,6 @@ Records:
   flat shift timing, with builds G and H.
 * ``13_port_reference.rst``: the port budgets' reference register in every
   session, the top's clock-tree margin, and build I.
+* ``14_clock_routes.rst``: the clock nets that the global route did not
+  see, the top's own gcell estimate values, build J, and the causes of
+  its setup margins.

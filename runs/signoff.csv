@@ -13,17 +13,17 @@ ddm_rx,timed_endpoints,8652
 ddm_rx,wire_length_um,117183
 ddm_top,bench_cell_cycles,8192
 ddm_top,bench_lanes,2
-ddm_top,cell_area_um2,4769.25
+ddm_top,cell_area_um2,4749.92
 ddm_top,core_area_um2,124516
 ddm_top,die_area_um2,126147
 ddm_top,excepted_endpoints,508
 ddm_top,exceptions,14
-ddm_top,hold_slack_ns,0.010453
+ddm_top,hold_slack_ns,0.009332
 ddm_top,lane_cycles_per_cell,16384
 ddm_top,max_delays_ns,0.909
 ddm_top,period_ns,0.909
-ddm_top,power_mw,419.968
-ddm_top,setup_slack_ns,0.003368
+ddm_top,power_mw,419.953
+ddm_top,setup_slack_ns,0.003039
 ddm_top,synth_cells,27659
 ddm_top,timed_endpoints,21296
-ddm_top,wire_length_um,423102
+ddm_top,wire_length_um,423603
